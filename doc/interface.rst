@@ -27,6 +27,9 @@ Clocks and resets
      - in
      - Control reset, active low, asynchronous to both clocks. It is the AXI4-Lite reset and is asserted together with the master's reset.
 
+The chip must deliver the two clocks to the pins with their aligned rising edges no more than 150 ps apart, in either direction.
+The block's timing of every path between the two clocks carries that 150 ps on top of the specification's uncertainty, at setup and at hold.
+
 Each reset enters a two-flop synchronizer in its own domain, and every register of that domain is then reset synchronously from the synchronizer's output.
 Both clocks must run while a reset is asserted.
 

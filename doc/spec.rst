@@ -199,7 +199,7 @@ Once ``n`` has saturated, ADD behaves as a running average with weight 1/512.
 
 Because the dither has zero mean, the error of a mean against the exact mean of a group's stixel values stays small.
 For a group of up to 511 stixels it has a standard deviation of about ``(1/16) * sqrt(n / 3)`` steps of 1/8, which is under 1/8 of a disparity step at ``n = 384``.
-The bench checks long groups against the exact mean with a tolerance of 2 (in 1/16 pixel) on top of matching the model bit for bit.
+When the model writes a case, it checks the mean of every group of up to 511 stixels against the exact mean of its stixels' values and fails beyond 2 (in 1/16 pixel); the testbench then requires the RTL to match the model bit for bit.
 
 Units
 -----
@@ -314,7 +314,7 @@ Memories
 
 All nine macros use port 0 on ``clk_core``.
 Port 1 is tied off (``csb1`` high, ``clk1`` low).
-The macros give read data after the falling edge, and a capture register in each wrapper takes it at the next rising edge, so a read issued in cycle ``t`` is available from a register in cycle ``t + 1``.
+The macros sample their pins at a rising edge and give read data after the falling edge that follows, and a capture register in each wrapper takes it at the next rising edge. So an address that a register presents during cycle ``t`` is sampled at the end of ``t``, and its word sits in the capture register during cycle ``t + 2``.
 
 .. list-table::
    :header-rows: 1

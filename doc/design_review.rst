@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it.
+A second review of the plan followed and added five cases (R1 to R5 below).
+Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
+The last column says what has been run so far; a cover that has not run yet says so.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR1 The DP recurrence ran through the whole lane pipeline
+     - ``C[r-L]`` entered the lanes through the window select, so row ``r``'s length-1 candidate waited for every lane stage of row ``r - 1``; six lanes could not reach 1,088 cycles a column.
+     - serious
+     - ``stx_dp_best`` keeps the last 24 best costs and selects ``C[r-L]`` at the add stage; the loop is two cycles at every lane count (specification, Schedule of a column).
+     - bench run ``workload`` prints ``FIGURE column_cycles``
+   * - DR2 The object table word could not hold a group's sums
+     - First and last column, rows, an 11-bit count and full sums need 89 bits against 64.
+     - serious
+     - The entry holds first column, rows, a saturating count and dithered running means; the last column comes with the close (specification, Object accumulator).
+     - the facade groups of the ``workload`` case against the model; the model's bound on the mean error
+   * - DR3 Labels per stixel ran out in ordinary scenes
+     - A facade 60 rows tall needs 1,152 labels a frame, and grouping stopped at column 341.
+     - serious
+     - Labels name groups, and only a new group takes one (specification, Merge).
+     - the facade of the ``workload`` case, with no exhaustion
+   * - DR4 Nothing produced a stixel's motion
+     - The prefix unit had no flow sum, so merge had no motion to test.
+     - serious
+     - A signed flow prefix sum is kept and stored in the column bank.
+     - two objects of the ``workload`` case that differ only in flow stay in separate groups
+   * - DR5 No unit could place tlast, and the next frame could overtake the close-out
+     - With the output stalled over column 383, the next frame's stixels left before the record with tlast.
+     - serious
+     - A trailer is the only record with tlast; an end-of-frame marker and the trailer form a barrier per frame (specification, Output order).
+     - bench run ``stall``
+   * - DR6 A frame cut short never ended
+     - An early start of frame or a wrong column length left groups open, and two columns met on one bank.
+     - serious
+     - Both abort the frame with a trailer flagged aborted; bank pointers run free of the column index.
+     - bench runs ``aborts`` and ``core_reset``
+   * - DR7 A profile write could race a frame start
+     - A write and a start-of-frame beat taken at the same edge put the write inside the frame.
+     - serious
+     - The core decides each profile request from the same sampled ENABLE as the frame start (interface description, Profile access).
+     - bench run ``registers`` sweeps a start-of-frame beat around a profile write
+   * - DR8 A reset's assertion crossed domains unsynchronized
+     - A reset falling just before an edge cleared registers inside the other domain's capture window.
+     - serious
+     - Both resets are synchronized on assertion and release and every register is reset synchronously (specification, Clocks, resets and modes).
+     - bench reset runs, asserted in each cycle of a profile transfer; sign-off crossings
+   * - DR9 A control reset alone stranded an accepted AXI4-Lite transfer
+     - A write completed on AW and W lost its response to a control reset.
+     - serious
+     - ``rst_ctrl_n`` is the AXI4-Lite reset and the master is reset with it (interface description, Resets seen from the ports).
+     - bench run ``ctrl_reset``, with the master model reset too
+   * - DR10 Corner and edge macros had unreachable pins
+     - A corner macro's port-0 pins lay on the core edge, and port-1 pins had no room for tie-offs.
+     - serious
+     - Core inset 20 um, south row MX and north row R0, end macros 60 um from the west and east core edges.
+     - floorplan check in CI; routed open count
+   * - DR11 Traffic past the keep-out shared two strips with the lanes
+     - About 900 nets had to pass the two 200 um strips beside the keep-out.
+     - serious
+     - Prefix, window, lanes and ``stx_dp_best`` all sit west of the keep-out; about 250 nets pass it.
+     - congestion at the first placement (run records)
+   * - DR12 The production ECO's 3% budget had no plan
+     - Every endpoint just above 40 ps of hold fails at 60 ps, and every net buffered to 1.5 ns may fail at 1.0 ns.
+     - serious
+     - The base flow carries a hold margin and a transition target for the ECO, and each base run counts the instances that the ECO would touch.
+     - routed runs (not run yet)
+   * - DR13 Utilization differs from sign-off's utilisation_pct
+     - The plan divides by the core less the keep-out, sign-off by the whole core.
+     - not adopted
+     - The specification's definition stands; the floorplan check measures it and the README gives both figures.
+     - floorplan check in CI
+   * - DR14 The discarded-beat counter undercounted
+     - Beats discarded once a core cycle and passed as two-cycle levels counted half.
+     - minor
+     - DISCARD_COUNT lives in the core domain and is read over the synchronous path.
+     - bench run ``core_reset`` checks the count
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1 The trailer could overtake its own frame's last stixels
+     - With stixels of the last column queued and no group open, the trailer waited in the empty object queue and the arbiter let it out after one stixel.
+     - serious
+     - The stixel queue carries an end-of-frame marker, and the trailer leaves only when the marker heads the stixel queue (specification, Output order).
+     - bench runs ``stall`` and ``aborts``
+   * - R2 No offered accumulator format gave a correct mean
+     - A 15-bit running mean froze after 100 stixels, and a 15-bit reduced sum dropped values below 32.
+     - serious
+     - Running means with dithered rounding from an LFSR that the model copies; the model bounds the error against the exact mean.
+     - the model's check when it writes the cases; every object record against the model
+   * - R3 Paths between the clocks had no allowance for pin skew
+     - A 200 ps offset between the pins on the chip broke hold on paths that block sign-off passed.
+     - serious
+     - The chip must keep the two pins within 150 ps, and the block times every path between the clocks with that 150 ps added to setup and hold uncertainty (interface description, Clocks and resets).
+     - sign-off timing with the constraints (not run yet)
+   * - R4 Clocked reset on boundary registers alone did not protect them
+     - An asynchronously cleared state register changed inside a boundary register's capture window.
+     - serious
+     - No register has an asynchronous reset; both resets are synchronized on assertion and release.
+     - bench reset runs; sign-off crossings
+   * - R5 One parity bit could not separate frames N and N+2
+     - With trailer N stalled and frame N+1 aborted after one beat, frame N+2's stixels carried N's parity.
+     - serious
+     - Queue entries carry no parity; the marker and trailer barrier keeps any number of frames apart.
+     - bench run ``aborts`` (a one-beat aborted frame between two frames)
