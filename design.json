@@ -22,19 +22,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.66, "target_ns": 12.66},
-    {"port": "clk_ctrl", "period_ns": 25.32, "target_ns": 25.32}
+    {
+      "port": "clk_core",
+      "period_ns": 12.66,
+      "target_ns": 12.66
+    },
+    {
+      "port": "clk_ctrl",
+      "period_ns": 25.32,
+      "target_ns": 25.32
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctrl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stx_tb",
-    "files": ["tb/stx_tb.sv"],
+    "files": [
+      "tb/stx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=aborts",
+      "+test=worst_column",
+      "+test=exhaustion",
+      "+test=union",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=both_resets",
+      "+test=registers",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/stx_model.py",
@@ -44,7 +78,18 @@
     "sky130_sram_1kbyte_1rw1r_8x1024_8"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_column_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_column_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

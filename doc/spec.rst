@@ -67,6 +67,7 @@ With ``dX = X[b] - X[a]`` and the reciprocal table ``recip[L] = ceil(65536 / L)`
    sky     = dSK + PENALTY_SKY
 
 ``dSD * mean`` is the object multiplier of a lane.
+Because ``mean`` is rounded down, ``var`` carries up to ``L * mean`` of rounding on top of the true variance, which for flat objects near disparity 240 is larger than the noise, so OBJECT_SHIFT is normally set to 7 or more (the workload case uses 7).
 Every cost fits 21 bits.
 
 Dynamic programme

@@ -54,3 +54,62 @@ Output records are checked per frame.
 Stixel records must arrive in the listed order, object records in the listed order, and the trailer after all of its frame's other records, with nothing of a later frame before it.
 The interleaving of stixel and object records is free.
 ``m_axis_tlast`` must be set on trailers and only on them, and a beat must not change while it waits for ``m_axis_tready``.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes every case folder from the reference model in a few seconds.
+While it writes them, it checks that each case does what it is meant to do and that the mean disparity and flow of every closed group of up to 511 stixels lie within 2 (in 1/16 pixel) of the exact mean of its stixels.
+It exits non-zero when any check fails.
+Every case except ``workload`` ends its last frame with a short column, so no frame is left open and only ``workload`` contains normal frame ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Content
+     - Beats
+     - Records
+   * - ``workload``
+     - Two complete frames of a synthetic street scene, pair 0 then pair 1. A facade of three floors, each 20 rows tall, spans all 384 columns, and each floor forms one group with no exhaustion. Two boxes at the same depth and height that differ only in flow stay in separate groups. Some sky cells are below CONFIDENCE_MIN.
+     - 196,608
+     - 8,910
+   * - ``aborts``
+     - Beats before the first start-of-frame, a frame cut by an early start-of-frame, a frame of one beat, a short column, junk beats, a long column followed by more beats, and a last frame ended after two columns. DISCARD_COUNT ends at 22.
+     - 2,734
+     - 127
+   * - ``worst_column``
+     - Six columns of 256 one-cell object stixels that match the previous column row by row, so all 256 slots are in use. A start-of-frame aborts the frame and a short frame follows.
+     - 2,065
+     - 2,562
+   * - ``exhaustion``
+     - Twelve columns of 256 one-cell object stixels whose depths alternate by more than DEPTH_TOL. Slots run out in columns 1, 3 and 5, and labels run out from column 7 after 1,024 groups. The trailer's ungrouped count saturates at 2047 while UNGROUPED_COUNT reads 2048.
+     - 3,272
+     - 4,097
+   * - ``union``
+     - Twenty columns of drawn object segments. Groups of rank 0 to 3 are built by equal-rank unions and then chained in one column, so a find takes three steps. A loose group and a V of two groups close in mid-frame.
+     - 5,150
+     - 353
+   * - ``core_reset``
+     - A short frame and a drain, then a frame cut by a core reset in its fourth column, whose 46 records carry tag 1. Six junk beats after the reset are discarded and counted, and the next frame is numbered 0 again.
+     - 2,038
+     - 115
+   * - ``ctrl_reset``
+     - A control reset in the third column of a frame, which finishes with the configuration that it sampled, then two more frames with a second control reset between columns.
+     - 2,306
+     - 133
+   * - ``both_resets``
+     - As ``core_reset``, with both resets.
+     - 2,038
+     - 115
+   * - ``registers``
+     - Two short frames with a drain between them. The testbench adds its own register and profile accesses.
+     - 1,044
+     - 62
+   * - ``random``
+     - Four short frames from a seeded random street scene, with random but sensible penalties and thresholds.
+     - 4,513
+     - 231
+
+Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
+The ``ctrl_reset`` case repeats the same register writes after the reset, so it cannot tell a core that samples its configuration at frame start from one that reads the live registers mid-frame.
