@@ -63,11 +63,12 @@
       "+test=worst_column",
       "+test=exhaustion",
       "+test=union",
-      "+test=core_reset",
-      "+test=ctrl_reset",
-      "+test=both_resets",
+      "+test=core_reset +seed=1",
+      "+test=ctrl_reset +seed=2",
+      "+test=both_resets +seed=3",
       "+test=registers",
-      "+test=random +seed=7"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
