@@ -21,12 +21,18 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
+lef = "build/stx/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
+lef = "build/stx/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+# run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
+lef = "build/stx/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # Reset pins
 [[crossing]]
@@ -51,3 +57,37 @@ reason = "scan chains are stitched after placement; functional mode holds scan_e
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Port drivers outside the specification's port list
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+
+# Scan shift: the tester drives and strobes every port with 16 ns on each side of the 40 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# The kit's SRAM views limit address and mask slew to 0.04 ns, which no cell meets;
+# the SDC's maximum transition holds these pins instead.
+[[timing.macro_pin]]
+name = ["prefix.profile.macro/addr0*", "prefix.profile.macro/wmask0*", "prefix.profile.macro/addr1*",
+        "dp_best.bank[0].memory.macro/addr0*", "dp_best.bank[0].memory.macro/wmask0*", "dp_best.bank[0].memory.macro/addr1*",
+        "dp_best.bank[1].memory.macro/addr0*", "dp_best.bank[1].memory.macro/wmask0*", "dp_best.bank[1].memory.macro/addr1*",
+        "merge.list[0].sram.macro/addr0*", "merge.list[0].sram.macro/wmask0*", "merge.list[0].sram.macro/addr1*",
+        "merge.list[1].sram.macro/addr0*", "merge.list[1].sram.macro/wmask0*", "merge.list[1].sram.macro/addr1*",
+        "merge.parent_low.macro/addr0*", "merge.parent_low.macro/wmask0*", "merge.parent_low.macro/addr1*",
+        "merge.parent_high.macro/addr0*", "merge.parent_high.macro/wmask0*", "merge.parent_high.macro/addr1*",
+        "objacc.table_low.macro/addr0*", "objacc.table_low.macro/wmask0*", "objacc.table_low.macro/addr1*",
+        "objacc.table_high.macro/addr0*", "objacc.table_high.macro/wmask0*", "objacc.table_high.macro/addr1*"]
+reason = "the kit's typical-only SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no sky130hd cell can drive"

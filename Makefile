@@ -1,0 +1,94 @@
+# Implementation flow of stx
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/stx
+KIT = $(BUILD)/kit
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+STX_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export BUILD KIT STX_FILES
+
+OPENROAD = openroad -no_init -exit
+YOSYS = yosys -q
+
+# Content stamps
+# Each stage is named by a hash of its own inputs and of the stage before it, because file
+# times are not kept by a fresh checkout. A stage reruns exactly when that hash changes.
+digest = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
+KIT_HASH := $(call digest,kit,flow/kit_views.py)
+SYNTH_HASH := $(call digest,$(KIT_HASH) $(STX_FILES),$(STX_FILES) flow/synth.tcl)
+SETUP_FILES = flow/setup.tcl constraints/func.sdc constraints/common.tcl
+FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/floorplan.tcl $(SETUP_FILES))
+PDN_HASH := $(call digest,$(FLOORPLAN_HASH),flow/pdn.tcl)
+GLOBAL_HASH := $(call digest,$(PDN_HASH),flow/global_place.tcl)
+PLACE_HASH := $(call digest,$(GLOBAL_HASH),flow/place.tcl)
+
+# Runs a stage, logs it and records its run time.
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@rm -f $(STAMPS)/$(1)-*
+	@echo "$(1): started $$(date '+%F %T')"
+	@start=$$(date +%s); \
+	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+	@touch $@
+endef
+
+.PHONY: all kit synth floorplan pdn global_place place check_floorplan early ci ci_function ci_cases ci_flow clean
+
+all: check_floorplan
+
+kit: $(STAMPS)/kit-$(KIT_HASH)
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+pdn: $(STAMPS)/pdn-$(PDN_HASH)
+global_place: $(STAMPS)/global_place-$(GLOBAL_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/kit-$(KIT_HASH):
+	$(call stage,kit,python3 flow/kit_views.py $(KIT))
+
+$(STAMPS)/synth-$(SYNTH_HASH): | $(STAMPS)/kit-$(KIT_HASH)
+	$(call stage,synth,$(YOSYS) -c flow/synth.tcl)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): | $(STAMPS)/synth-$(SYNTH_HASH)
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(STAMPS)/pdn-$(PDN_HASH): | $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(STAMPS)/global_place-$(GLOBAL_HASH): | $(STAMPS)/pdn-$(PDN_HASH)
+	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+# The layout picture needs an offscreen display for Qt.
+$(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global_place-$(GLOBAL_HASH)
+	$(call stage,place,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
+
+check_floorplan: place
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_floorplan.txt
+
+early: place
+	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb
+
+# Continuous integration
+# The flow stops after global placement here, because repair and detailed placement take
+# over half an hour at this size; make place and make early cover the rest.
+ci: ci_cases ci_function ci_flow
+
+ci_cases:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --output $(BUILD)/cases
+	diff -r tests/cases $(BUILD)/cases
+
+ci_function:
+	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+ci_flow: global_place
+	CHECK_DB=$(BUILD)/4_1_global.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_floorplan_global.txt
+	signoff run signoff/stx.toml --early $(BUILD)/4_1_global.odb --out $(BUILD)/signoff_early
+
+clean:
+	rm -rf $(BUILD)

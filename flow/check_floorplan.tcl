@@ -1,0 +1,321 @@
+# Floorplan and scan targets of stx, checked on a placed database
+source [file join [file dirname [info script]] setup.tcl]
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/4_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc result {name passed detail} {
+  global failures
+  puts [format "%-5s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr failures
+  }
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# Keep-out
+# It is the one hard placement blockage larger than 100 um on each side.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box getDX] > 100 * $dbu && [$box getDY] > 100 * $dbu} {
+    lappend keepout $box
+  }
+}
+if {[llength $keepout] != 1} {
+  puts "FAIL  keepout        [llength $keepout] keep-out blockages found in $database"
+  exit 1
+}
+set keepout [lindex $keepout 0]
+lassign [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]] keep_x0 keep_y0 keep_x1 keep_y1
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set keep_area [expr {[um [expr {$keep_x1 - $keep_x0}]] * [um [expr {$keep_y1 - $keep_y0}]]}]
+set centre_x [um [expr {($keep_x0 + $keep_x1) / 2}]]
+set centre_y [um [expr {($keep_y0 + $keep_y1) / 2}]]
+set placed_ok [expr {abs($centre_x - [um [$die dx]] / 3.0) <= $site_width && abs($centre_y - [um [$die dy]] / 2.0) <= $row_height}]
+set size_ok [expr {abs($keep_area / $die_area - $keepout_fraction) <= 0.001}]
+result keepout [expr {$placed_ok && $size_ok}] [format "%.1f x %.1f um, %.2f %% of the outline, centre %.1f %.1f um" \
+  [um [expr {$keep_x1 - $keep_x0}]] [um [expr {$keep_y1 - $keep_y0}]] [expr {100 * $keep_area / $die_area}] $centre_x $centre_y]
+
+set inside {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+    lappend inside [$inst getName]
+  }
+}
+result keepout_cells [expr {[llength $inside] == 0}] "[llength $inside] instances inside [lrange $inside 0 4]"
+
+set shapes 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$box getTechLayer] getName]
+      }
+      if {[llength [lsearch -all -regexp $layers {^(met1|met2|met3)$}]] == 0} continue
+      if {[overlaps $box $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr shapes
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in {met1 met2 met3 via via2 mcon} && [overlaps $shape $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr shapes
+      }
+    }
+  }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keep_x0 && [$box yMin] <= $keep_y0 && [$box xMax] >= $keep_x1 && [$box yMax] >= $keep_y1} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+set blocked [expr {"met1" in $obstructed && "met2" in $obstructed && "met3" in $obstructed}]
+result keepout_metal [expr {$shapes == 0 && $blocked}] "$shapes met1-met3 shapes inside, routing obstructions on [lsort $obstructed]"
+
+# Utilization
+# Cells, taps and macros over the core less the keep-out.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set measured [expr {$cell_area / ($core_area - $keep_area)}]
+result utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
+  [format "%.2f %% (target %.1f %%, tolerance %.1f points), %.2f %% over the whole core" \
+    [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $cell_area / $core_area}]]
+
+set ratio [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($ratio - $aspect_ratio) < 0.001}] [format "die %.2f x %.2f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]
+
+set insets [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set inset_ok 1
+foreach inset $insets {
+  if {$inset < $core_inset || $inset > $core_inset + $row_height} {
+    set inset_ok 0
+  }
+}
+result core_inset $inset_ok "west south east north [lmap inset $insets {format %.2f $inset}] um"
+
+# Pins
+proc edge_of {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  } elseif {[$box yMax] == [$die yMax]} {
+    return north
+  } elseif {[$box yMin] == [$die yMin]} {
+    return south
+  }
+  return none
+}
+set misplaced {}
+set counted 0
+foreach {edge patterns} [list west $west_pins east $east_pins north $north_pins] {
+  foreach pattern $patterns {
+    set matched 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [string map {\\ ""} [$bterm getName]]]} continue
+      incr matched
+      incr counted
+      set found [edge_of $bterm]
+      set box [$bterm getBBox]
+      if {$found ne $edge || ($edge eq "north" && [$box xMax] > $north_pin_span * [$die dx])} {
+        lappend misplaced "[$bterm getName] on $found"
+      }
+    }
+    if {$matched == 0} {
+      lappend misplaced "$pattern matches no port"
+    }
+  }
+}
+set total 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr total
+  }
+}
+result pins [expr {[llength $misplaced] == 0 && $counted == $total}] \
+  "$counted of $total ports checked, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# Macros
+proc macro_check {row orient} {
+  global block dbu core die macro_gap gcell macro_top_offset site_width
+  set problems {}
+  set boxes {}
+  foreach {name master pattern} $row {
+    if {[catch {find_macro $master $pattern} inst]} {
+      lappend problems $inst
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orient} {
+      lappend problems "$name is [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "$name is [$inst getPlacementStatus]"
+    }
+    set top [expr {[$box yMax] / double($dbu)}]
+    set residue [expr {fmod($top - $macro_top_offset, $gcell)}]
+    if {min($residue, $gcell - $residue) > 0.005} {
+      lappend problems [format "%s top edge %.3f is %.3f um off the routing grid" $name $top $residue]
+    }
+    if {([$box xMin] - [$core xMin]) % int(round($site_width * $dbu)) != 0 || [$box yMin] % 5 != 0} {
+      lappend problems "$name is off the placement grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name leaves the core"
+    }
+    if {$orient eq "MX" && [$box yMin] - [$core yMin] >= $gcell * $dbu} {
+      lappend problems "$name is not flush with the south core edge"
+    }
+    if {$orient eq "R0" && [$core yMax] - [$box yMax] >= $gcell * $dbu} {
+      lappend problems "$name is not flush with the north core edge"
+    }
+    lappend boxes [list [$box xMin] [$box xMax] $name]
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set gaps {}
+  set previous [$core xMin]
+  foreach box $boxes {
+    lappend gaps [expr {([lindex $box 0] - $previous) / double($dbu)}]
+    set previous [lindex $box 1]
+  }
+  lappend gaps [expr {([$core xMax] - $previous) / double($dbu)}]
+  foreach gap [lrange $gaps 0 end-1] {
+    if {$gap < $macro_gap} {
+      lappend problems [format "gap of %.2f um" $gap]
+    }
+  }
+  if {[lindex $gaps end] < $macro_gap} {
+    lappend problems [format "east gap of %.2f um" [lindex $gaps end]]
+  }
+  return [list $problems $gaps]
+}
+lassign [macro_check $south_row MX] problems gaps
+result south_macros [expr {[llength $problems] == 0}] "gaps [lmap gap $gaps {format %.1f $gap}] um [join $problems {, }]"
+lassign [macro_check $north_row R0] problems gaps
+result north_macros [expr {[llength $problems] == 0}] "gaps [lmap gap $gaps {format %.1f $gap}] um [join $problems {, }]"
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set clashes 0
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} continue
+    set box [$second getBBox]
+    if {[overlaps [$first getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      incr clashes
+    }
+  }
+}
+result macro_count [expr {[llength $macros] == 9 && $clashes == 0}] "[llength $macros] macros, [expr {$clashes / 2}] overlapping pairs"
+
+# Routing layers
+set tech [[ord::get_db] getTech]
+set highest 0
+foreach range [list $signal_layers $clock_layers] {
+  foreach layer [split $range -] {
+    set highest [expr {max($highest, [[$tech findLayer $layer] getRoutingLevel])}]
+  }
+}
+set above 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set layer [$shape getTechLayer]
+    if {[$layer getRoutingLevel] > $highest} {
+      incr above
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $highest} {
+        incr above
+      }
+    }
+  }
+}
+result routing_layers [expr {[[$tech findLayer met4] getRoutingLevel] == $highest && $above == 0}] \
+  "signals $signal_layers, clocks $clock_layers, $above signal shapes above met4"
+
+# Scan
+set flops 0
+set plain 0
+set stitched 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__dfxtp_* $master]} {
+    incr plain
+  }
+  if {![string match sky130_fd_sc_hd__sdfxtp_* $master]} continue
+  incr flops
+  set net [[$inst findITerm SCD] getNet]
+  if {$net ne "NULL" && [$net getName] ne "scan_en"} {
+    incr stitched
+  }
+}
+if {$scan_chains_stitched} {
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [[$bterm getNet] getITermCount] > 0} {
+      incr chains
+    }
+  }
+  result scan [expr {$plain == 0 && $chains == $scan_chains && $stitched == $flops}] \
+    "$flops scan flops, $plain plain flops, $chains of $scan_chains chains fed, $stitched flops stitched"
+} else {
+  result scan [expr {$plain == 0 && $flops > 0 && $stitched == 0}] \
+    "$flops scan flops, $plain plain flops, chains not stitched at this stage (count not checked)"
+}
+
+puts "checked $database"
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"

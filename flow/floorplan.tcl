@@ -1,0 +1,235 @@
+# Floorplan of stx: scan flops, outline, keep-out, macros, pins and taps
+source [file join [file dirname [info script]] setup.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_verilog $build/1_synth.v
+link_design stx
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+# The kit's scan flops have two more pins than the plain ones, so odb refuses swapMaster.
+# Each flop is rebuilt under its own name with its nets. SCE and SCD both take scan_en until
+# the chains are stitched, which holds them constant in every mode and keeps them out of timing.
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__dfxtp_(\d)$} $master_name -> drive]} continue
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D Q} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  $inst rename "${name}_plain"
+  set scan [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdfxtp_$drive] $name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SCE] connect $scan_enable
+  [$scan findITerm SCD] connect $scan_enable
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+puts "scan flops: $swapped"
+read_constraints
+
+# Measured area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# Utilization counts cells, taps and macros over the core less the keep-out. Taps fill one
+# site in every 2 x 14 um of each free row, so they are estimated from the free area.
+set tap_density [expr {$site_width / (2.0 * $tap_distance)}]
+proc utilization_at {die_height} {
+  global aspect_ratio core_inset keepout_fraction cell_area macro_area place_growth tap_density
+  set die_width [expr {$aspect_ratio * $die_height}]
+  set core [expr {($die_width - 2 * $core_inset) * ($die_height - 2 * $core_inset)}]
+  set keepout [expr {$keepout_fraction * $die_width * $die_height}]
+  set free [expr {$core - $keepout - $macro_area}]
+  return [expr {($cell_area * $place_growth + $tap_density * $free + $macro_area) / ($core - $keepout)}]
+}
+set low 200.0
+set high 10000.0
+while {$high - $low > 0.01} {
+  set middle [expr {($low + $high) / 2}]
+  if {[utilization_at $middle] > $utilization} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+
+# Rows and sites are counted from the die origin, so the core edges are snapped to them.
+set core_bottom [expr {ceil($core_inset / $row_height) * $row_height}]
+set core_left [expr {ceil($core_inset / $site_width) * $site_width}]
+set rows [expr {int(round(($high - 2 * $core_bottom) / $row_height))}]
+set core_top [expr {$core_bottom + $rows * $row_height}]
+set die_height [expr {$core_top + $core_bottom}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] -site $site
+make_tracks
+
+proc um {value} {
+  global dbu
+  return [expr {int(round($value * $dbu))}]
+}
+
+# Monitor keep-out
+# The keep-out is snapped to whole sites and rows so that row cutting leaves no slivers.
+set side [expr {sqrt($keepout_fraction * $die_width * $die_height)}]
+set keep_left [expr {$core_left + round(($die_width / 3.0 - $side / 2 - $core_left) / $site_width) * $site_width}]
+set keep_right [expr {$keep_left + round($side / $site_width) * $site_width}]
+set keep_bottom [expr {$core_bottom + round(($die_height / 2.0 - $side / 2 - $core_bottom) / $row_height) * $row_height}]
+set keep_top [expr {$keep_bottom + round($side / $row_height) * $row_height}]
+set keepout [odb::dbBlockage_create $block [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]]
+foreach layer {met1 met2 met3} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+    [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
+}
+# Tapcell cuts rows only at macros, so rows are split at the keep-out here. The rows that
+# touch it are split too, because their rails would otherwise reach 0.24 um into it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] > [um $keep_top] || [$box yMax] < [um $keep_bottom]} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set site_dbu [$row_site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set sites_west [expr {([um $keep_left] - $origin_x) / $site_dbu}]
+  set east_x [um $keep_right]
+  set sites_east [expr {([$box xMax] - $east_x) / $site_dbu}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $row_site $origin_x $origin_y $orient HORIZONTAL $sites_west $site_dbu
+  odb::dbRow_create $block ${name}_east $row_site $east_x $origin_y $orient HORIZONTAL $sites_east $site_dbu
+}
+
+# Macro rows
+# Each macro's top edge is held 0.8 um above a routing cell boundary, which leaves it less
+# than one routing cell off its core edge. That strip is blocked, so it holds no untapped cells.
+proc grid_top {limit} {
+  global gcell macro_top_offset
+  set above [expr {fmod($limit - $macro_top_offset, $gcell)}]
+  return [expr {round(($limit - $above) * 200) / 200.0}]
+}
+set step [expr {ceil($macro_gap / $site_width) * $site_width}]
+
+# South row
+# Mirrored, so that port 0 on the bottom edge of the macro faces the central band.
+set x [expr {$core_left + $step}]
+set south_top 0.0
+foreach {name master pattern} $south_row {
+  set inst [find_macro $master $pattern]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set top [grid_top [expr {$core_bottom + $height + $gcell - 0.005}]]
+  set y [expr {$top - $height}]
+  $inst setOrient MX
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  if {$y > $core_bottom} {
+    odb::dbBlockage_create $block [um $x] [um $core_bottom] [um [expr {$x + $width}]] [um $y]
+  }
+  set south_top [expr {max($south_top, $top)}]
+  puts [format "macro %-13s %-40s MX %9.3f %9.3f" $name [$inst getName] $x $y]
+  set x [expr {$x + ceil($width / $site_width) * $site_width + $step}]
+}
+if {$x - $step > $core_right - $macro_gap} {
+  error "south macro row does not fit the core"
+}
+
+# North row
+# Upright, packed against the east end, port 0 facing south.
+set east_first {}
+foreach {name master pattern} $north_row {
+  set east_first [linsert $east_first 0 [list $name $master $pattern]]
+}
+set x [expr {$core_right - $step}]
+set north_bottom $die_height
+foreach entry $east_first {
+  lassign $entry name master pattern
+  set inst [find_macro $master $pattern]
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [expr {$x - ceil($width / $site_width) * $site_width}]
+  set top [grid_top $core_top]
+  set y [expr {$top - $height}]
+  $inst setOrient R0
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  if {$top < $core_top} {
+    odb::dbBlockage_create $block [um $x] [um $top] [um [expr {$x + $width}]] [um $core_top]
+  }
+  set north_bottom [expr {min($north_bottom, $y)}]
+  puts [format "macro %-13s %-40s R0 %9.3f %9.3f" $name [$inst getName] $x $y]
+  set x [expr {$x - $step}]
+}
+if {$north_bottom < $keep_top || $south_top > $keep_bottom} {
+  error "macro rows reach the keep-out"
+}
+
+# Taps
+# Rows are cut at the macros and at the keep-out, so the keep-out gets no rails either.
+tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x 2 -halo_width_y 2
+
+# Channel blockages
+# Soft blockages keep global placement out of the channels between macros, whose mouths
+# would otherwise overflow in global routing.
+foreach row {south north} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {($row eq "south") == ([$box yMin] < [um [expr {$die_height / 2}]])} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  for {set i 1} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes [expr {$i - 1}]] west_x0 west_y0 west_x1 west_y1
+    lassign [lindex $boxes $i] east_x0 east_y0 east_x1 east_y1
+    if {$row eq "south"} {
+      set channel [odb::dbBlockage_create $block $west_x1 [um $core_bottom] $east_x0 [expr {min($west_y1, $east_y1)}]]
+    } else {
+      set channel [odb::dbBlockage_create $block $west_x1 [expr {max($west_y0, $east_y0)}] $east_x0 [um $core_top]]
+    }
+    $channel setSoft
+  }
+}
+
+# Pins
+pin_constraints
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Reports
+set report [open $reports/floorplan.txt w]
+puts $report [format "die          %.2f x %.2f um" $die_width $die_height]
+puts $report [format "core         %.2f %.2f %.2f %.2f um" $core_left $core_bottom $core_right $core_top]
+puts $report [format "keep-out     %.2f %.2f %.2f %.2f um (%.1f um square)" $keep_left $keep_bottom $keep_right $keep_top $side]
+puts $report [format "cell area    %.0f um2 after scan swap (%d flops)" $cell_area $swapped]
+puts $report [format "macro area   %.0f um2" $macro_area]
+puts $report [format "growth       %.2f" $place_growth]
+puts $report [format "planned      %.2f %% utilization" [expr {100 * [utilization_at $die_height]}]]
+close $report
+report_design_area
+
+write_db $build/2_floorplan.odb

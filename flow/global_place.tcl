@@ -1,0 +1,61 @@
+# Global placement of stx
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/3_pdn.odb
+read_constraints
+
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+# conb_1 beside some cells breaks npc.2 in the GDS.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+
+# West region
+# The placer on its own pulls the DP towards the column banks, under and east of the keep-out.
+# The prefix, window, lanes and best-cost units are therefore held in a region west of it during
+# global placement. The region is removed before legalization, because the detailed placer
+# treats every region as a fence and could not then legalize the other cells that share it.
+set keepout {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box getDX] > 100 * $dbu && [$box getDY] > 100 * $dbu} {
+    set keepout $box
+  }
+}
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block west_units]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$keepout xMin] [$core yMax]
+set group [odb::dbGroup_create $region west_units]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach unit $west_units {
+    if {[string match $unit.* $name]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members == 0} {
+  error "no instance matches the west units $west_units"
+}
+puts "west region: $members instances"
+
+# Global placement
+# Pins are placed once the cells have a first position, so that each edge orders its pins by them.
+global_placement -skip_io -density $place_density
+pin_constraints
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+global_placement -timing_driven -density $place_density
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+write_db $build/4_1_global.odb

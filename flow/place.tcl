@@ -1,0 +1,52 @@
+# Repair and detailed placement of stx
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/4_1_global.odb
+read_constraints
+
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+# conb_1 beside some cells breaks npc.2 in the GDS.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Repair
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  error "$violations placement violations"
+}
+estimate_parasitics -placement
+
+# Timing
+set timing $reports/place_timing.txt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 > $timing
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 3 >> $timing
+report_worst_slack -max -digits 3 >> $timing
+report_tns -max -digits 3 >> $timing
+report_worst_slack -min -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area >> $timing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+# Congestion
+# Signals are limited to met1-met4. The reductions leave room on met1 and met2 for pin access.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.10
+global_route -allow_congestion -verbose -congestion_iterations 20 -congestion_report_file $reports/place_congestion.rpt
+write_guides $build/4_place.guide
+
+# Layout picture
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
+
+write_db $build/4_place.odb

@@ -1,0 +1,152 @@
+# Kit views and settings shared by the OpenROAD stages of stx
+
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set_thread_count 4
+
+# Kit views
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set macro_lefs [lsort [glob $::env(KIT)/sky130_sram_*.lef]]
+set macro_libs [lsort [glob $::env(KIT)/sky130_sram_*.lib]]
+
+define_corners slow fast
+read_liberty -corner slow $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# The SRAMs have only a typical view, so it stands in at both corners.
+foreach lib $macro_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+
+set sdc_file constraints/func.sdc
+
+# Floorplan
+set utilization 0.45
+set utilization_tolerance 0.005
+set aspect_ratio 2.0
+set core_inset 20.0
+set keepout_fraction 0.04
+set tap_distance 14.0
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set site unithd
+set row_height 2.72
+set site_width 0.46
+# Placement growth through repair, measured at the first placement of the real netlist.
+set place_growth 1.00
+
+# Macros
+# Global routing cells are 6.9 um square from the die origin. A macro top edge 0.8 um above a
+# cell boundary routed cleanly, while 2.5 and 3.6 um left the cells at its pin edge overflowing.
+set macro_gap 60.0
+set gcell 6.9
+set macro_top_offset 0.8
+# Each row runs west to east. Entries: name, master, instance pattern.
+set south_row {
+  profile      sky130_sram_1kbyte_1rw1r_32x256_8 *profile*
+  column_bank0 sky130_sram_2kbyte_1rw1r_32x512_8 *bank?0?.*
+  column_bank1 sky130_sram_2kbyte_1rw1r_32x512_8 *bank?1?.*
+  parent_low   sky130_sram_1kbyte_1rw1r_8x1024_8 *parent_low*
+  parent_high  sky130_sram_1kbyte_1rw1r_8x1024_8 *parent_high*
+}
+set north_row {
+  stixel_list0 sky130_sram_2kbyte_1rw1r_32x512_8 *list?0?.*
+  stixel_list1 sky130_sram_2kbyte_1rw1r_32x512_8 *list?1?.*
+  object_low   sky130_sram_1kbyte_1rw1r_32x256_8 *table_low*
+  object_high  sky130_sram_1kbyte_1rw1r_32x256_8 *table_high*
+}
+
+# Pins
+set west_pins {s_axis_* clk_core rst_core_n test_mode scan_en scan_in*}
+set east_pins {m_axis_* irq scan_out*}
+set north_pins {s_axil_* clk_ctrl rst_ctrl_n}
+# AXI4-Lite pins stay in the west part of the north edge, above the register block.
+set north_pin_span 0.30
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Scan
+set scan_chains 8
+set scan_chains_stitched 0
+
+# Placement
+set place_density 0.60
+# Units that belong west of the keep-out, each as an instance prefix.
+set west_units {prefix window dp_best}
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pdn_layers {met1 met4 met5}
+
+proc pin_constraints {} {
+  global west_pins east_pins north_pins north_pin_span pin_layer_horizontal pin_layer_vertical
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set_io_pin_constraint -region left:* -pin_names [port_names $west_pins]
+  set_io_pin_constraint -region right:* -pin_names [port_names $east_pins]
+  set_io_pin_constraint -region top:0-[ord::dbu_to_microns [expr {int([$die xMax] * $north_pin_span)}]] \
+    -pin_names [port_names $north_pins]
+}
+
+# Port names that match the patterns, and an error for a pattern that matches none.
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [get_ports -quiet $pattern]
+    if {[llength $found] == 0} {
+      error "no port matches $pattern"
+    }
+    foreach port $found {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# The one instance of a master whose name, without escapes, matches the pattern.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro $master $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+# Reads the SDC and stops on any warning, such as a name that matches nothing, and on
+# anything that check_setup reports, such as an unconstrained endpoint.
+proc read_constraints {} {
+  global sdc_file
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc_file} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "reading $sdc_file: $message"
+  }
+  if {[regexp -line {^\[WARNING STA-\d+\].*$} $log line]} {
+    error "reading $sdc_file: $line"
+  }
+  utl::redirectStringBegin
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+    -loops -generated_clocks
+  set log [utl::redirectStringEnd]
+  # The SRAMs' port 1 is tied off, so clk1 is the one clock pin allowed to stay unclocked.
+  utl::redirectStringBegin
+  check_setup -verbose -no_clock
+  foreach line [split [utl::redirectStringEnd] \n] {
+    if {[regexp {^\s+(\S+)/clk1$} $line -> inst] && [string match sky130_sram_* [get_property [get_cells $inst] ref_name]]} continue
+    append log $line\n
+  }
+  if {[regexp {\S} [regsub -all -line {^Warning: There are \d+ unclocked register/latch pins\.$} $log ""]]} {
+    puts $log
+    error "check_setup found problems with $sdc_file"
+  }
+}

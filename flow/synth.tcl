@@ -1,0 +1,82 @@
+# Synthesis of stx to sky130hd
+yosys -import
+
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set macro_libs [glob $::env(KIT)/sky130_sram_*.lib]
+set period_ps 12660
+
+# Cells and macros as black boxes
+read_liberty -lib $liberty
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+
+# The macros' Liberty has no VERBOSE parameter, so slang is told to drop the override
+# that the wrappers pass for the behavioural model.
+read_slang --keep-hierarchy -Wno-undefined-param-override --top stx {*}$::env(STX_FILES)
+hierarchy -check -top stx
+
+# Macros and clock gates are kept even where a unit leaves an output unread.
+setattr -set keep 1 t:sky130_sram_* t:sky130_fd_sc_hd__sdlclkp_*
+
+# Units keep their own module until mapping
+foreach unit [tee -q -s result.string select -list-mod stx/c:* %M] {
+  if {[string match sky130_* $unit]} continue
+  setattr -mod -set keep_hierarchy 1 $unit
+}
+flatten
+hierarchy -top stx
+tee -o $reports/synth_units.txt ls
+
+# Generic synthesis
+synth -top stx -booth -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+
+# Flops
+# Only plain D flops are allowed so that each one has a scan twin (sdfxtp) for the later swap.
+dfflibmap -liberty $liberty \
+  -dont_use sky130_fd_sc_hd__df\[brs\]* \
+  -dont_use sky130_fd_sc_hd__dfxbp* \
+  -dont_use sky130_fd_sc_hd__edf* \
+  -dont_use sky130_fd_sc_hd__sdf* \
+  -dont_use sky130_fd_sc_hd__sedf* \
+  -dont_use sky130_fd_sc_hd__dl*
+opt
+yosys rename -wire -suffix _reg t:sky130_fd_sc_hd__dfxtp*
+setundef -zero
+
+# Logic mapping at the slow corner
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_4"
+puts $constraints "set_load 10"
+close $constraints
+# The stock "area" script is used because it maps for delay under -D.
+abc -D $period_ps -liberty $liberty -constr $build/abc.constr \
+  -dont_use sky130_fd_sc_hd__probe* \
+  -dont_use sky130_fd_sc_hd__lpflow* \
+  -dont_use sky130_fd_sc_hd__clkdly* \
+  -dont_use sky130_fd_sc_hd__dlygate* \
+  -dont_use sky130_fd_sc_hd__dlymetal* \
+  -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+
+# Unit reports
+tee -o $reports/synth_stat.txt stat -liberty $liberty {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]] -top stx
+tee -o $reports/synth_check.txt check -mapped -assert
+
+# Flat netlist with unit prefixes
+# Private names are made public first, because write_verilog would otherwise number them
+# and drop the unit prefix that flatten gives.
+yosys rename -enumerate -pattern cell_% t:*
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $reports/synth_flat_stat.txt stat -liberty $liberty {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v.tmp
+file rename -force $build/1_synth.v.tmp $build/1_synth.v
