@@ -74,8 +74,8 @@ early: place
 	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb
 
 # Continuous integration
-# The flow stops after global placement here, because repair and detailed placement take
-# over half an hour at this size; make place and make early cover the rest.
+# CI runs the flow through detailed placement, because global placement alone leaves cells
+# over the keep-out edge that only legalization moves out.
 ci: ci_cases ci_function ci_flow
 
 ci_cases:
@@ -86,9 +86,13 @@ ci_cases:
 ci_function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
-ci_flow: global_place
-	CHECK_DB=$(BUILD)/4_1_global.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_floorplan_global.txt
-	signoff run signoff/stx.toml --early $(BUILD)/4_1_global.odb --out $(BUILD)/signoff_early
+ci_flow: check_floorplan
+	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb --out $(BUILD)/signoff_early
 
 clean:
 	rm -rf $(BUILD)
+
+# Four-state reset check
+.PHONY: xcheck
+xcheck:
+	python3 tests/xcheck/run.py

@@ -1,0 +1,63 @@
+# bishkek-stx
+
+`stx` is the stixel segmentation and object grouping block of the stereo-vision processor.
+It takes 256-cell disparity columns on a 32-bit AXI4-Stream, splits each column into ground, object and sky stixels by dynamic programming over four DP lanes, joins object stixels across columns with union-find, and sends stixel, object and trailer records on a 64-bit AXI4-Stream.
+Software sets it up over AXI4-Lite.
+It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) and `clk_ctrl` (39.5 MHz, divided from `clk_core`).
+
+![Placed layout: DP west of the monitor keep-out, macros in two rows](runs/place_first.png)
+
+**State: not signed off.** The RTL, testbench, model, constraints and the flow through detailed placement are in; scan stitching, clock trees, routing, GDS and a whole sign-off run are not done yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| clk_core period, slow corner | 12.66 ns | placed, ideal clocks: WNS +1.289 ns, TNS 0 | runs/place_first.rst, RTL 6b92256 |
+| clk_ctrl period | 25.32 ns | placed, ideal clocks: WNS +6.19 ns | runs/place_first.rst, RTL 6b92256 |
+| Hold (base 40 ps, fast corner) | met after the clock tree | +0.067 ns with ideal clocks only; no tree yet | runs/place_first.rst |
+| Cycles per column, four lanes | at most 1,600 | 1,536 | bench run `workload`, 31df75c |
+| Utilization, core less keep-out (plan's definition) | 45 % in a 2:1 outline | 44.96 % (sign-off's utilisation_pct definition, whole core: 43.09 %), die 3,710 x 1,855 um | runs/place_first.rst |
+| Monitor keep-out | about 4 % of the outline, a third in from the west | 524.9 x 525.0 um, 4.00 %, no cells or met1-met3 shapes | `make check_floorplan`, runs/place_first.rst |
+| Cells | about 37,000 (estimate) | 89,869 after synthesis, 77,086 without buffers and ties | runs/lane_count.rst |
+| Global route overflow, met1-met4 | none | 0 | runs/place_first.rst |
+| Maximum transition | 1.5 ns (1.0 ns at the production ECO) | broken on the unbuffered `scan_en` net and the SRAM port-1 tie-offs until scan stitching | runs/place_first.rst |
+| Line and branch coverage | 90 % | 97.4 % lines, 94.8 % branches | `signoff --only coverage`, 31df75c |
+| Mutants | 85 % of 30, 70 % of 20 control | 90 %, 75 % | `signoff --only mutants`, 31df75c |
+| Static IR drop | 3 % per rail | not run | |
+| Setup and hold with parasitics, both modes, DRC, LVS | SIGNOFF PASS | not run | |
+| Production ECO (60 ps hold, 1.0 ns transition) | at most 3 % of instances, hold buffers under 8 % of cell area | not run | |
+
+The open items with their figures are listed in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`spec.rst`), interface description (`interface.rst`), verification plan, design review |
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind `stx_*` wrappers |
+| `model/` | bit-accurate Python reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected records, one folder per case |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with NumPy, and the sky130A kit in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros).
+Only a run that ends in SIGNOFF PASS is signed off.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It regenerates the cases and compares them with the committed ones, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement with the floorplan check, and runs `signoff run signoff/stx.toml --early` on the placed database.
+It takes about 50 minutes, most of it placement.
+
+Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`.
+Each stage is redone only when the content of its inputs changes.
+Results go to `build/stx/`.
