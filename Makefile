@@ -76,7 +76,7 @@ early: place
 # Continuous integration
 # CI runs the flow through detailed placement, because global placement alone leaves cells
 # over the keep-out edge that only legalization moves out.
-ci: ci_cases ci_function ci_flow
+ci: ci_cases xcheck ci_function ci_flow
 
 ci_cases:
 	rm -rf $(BUILD)/cases
