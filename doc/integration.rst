@@ -1,0 +1,78 @@
+Integration notes
+=================
+
+``stx`` is delivered as one hard block with its GDS, netlist, parasitics, LEF and Liberty abstract, and SDC.
+This page lists what the chip top must provide and what it can rely on.
+
+Clocks
+------
+
+``clk_ctrl`` must be ``clk_core`` divided by two, with every ``clk_ctrl`` rising edge on a ``clk_core`` rising edge at the block's pins.
+The two pins may be at most 150 ps apart in either direction.
+The block is timed with that 150 ps added to the uncertainty of every path between the clocks, so a larger offset is not covered.
+Both clocks must run whenever either reset is asserted, because every register is reset synchronously.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum assertion
+     - Note
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - asynchronous to both clocks
+   * - ``rst_ctrl_n``
+     - 8 ``clk_ctrl`` cycles
+     - the AXI4-Lite reset: assert it together with the AXI4-Lite master's reset
+
+A control reset alone abandons an accepted AXI4-Lite transfer, which the AXI protocol allows only when the master is reset with it.
+A core reset alone loses the frame in progress without a trailer, and software sees it as CORE_IN_RESET and through the frame number of the next trailer, which restarts at 0.
+
+Test
+----
+
+``test_mode`` must be 0 in functional use.
+In scan shift both clocks come from the tester at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and both reset pins are held high.
+Chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_ctrl``.
+
+Ports
+-----
+
+Every port has a register next to its pin.
+The budgets below count from the mean clock arrival at the block's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - input stream
+     - west
+     - ``clk_core``
+     - 5.1 ns
+     - 6.3 ns
+   * - output stream, ``irq``
+     - east
+     - ``clk_core``
+     - 5.1 ns
+     - 6.3 ns
+   * - AXI4-Lite
+     - north, west part
+     - ``clk_ctrl``
+     - 11.4 ns
+     - 11.4 ns
+
+Drivers are taken as sky130_fd_sc_hd__buf_4 and loads as 10 fF.
+
+Power and monitor
+-----------------
+
+The block's supply pins (``vccd1``, ``vssd1``) are its met5 straps.
+The static IR drop budget of 3 % per rail is for the block and the chip's grid together, so the chip top must keep its own share of the drop to the rail within what the block leaves.
+The process and temperature monitor's square keep-out is inside the block, a third of the way in from the west edge at half height, and holds no cells and no met1 to met3 shapes, so the monitor and its routing can be placed there at the chip level.
