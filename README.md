@@ -13,9 +13,9 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | placed, ideal clocks: WNS +1.289 ns, TNS 0 | runs/place_first.rst, RTL 6b92256 |
+| clk_core period, slow corner | 12.66 ns | placed, ideal clocks: WNS +1.238 ns, TNS 0 | runs/place_second.rst, 7a77bb5 |
 | clk_ctrl period | 25.32 ns | placed, ideal clocks: WNS +6.19 ns | runs/place_first.rst, RTL 6b92256 |
-| Hold (base 40 ps, fast corner) | met after the clock tree | +0.067 ns with ideal clocks only; no tree yet | runs/place_first.rst |
+| Hold (base 40 ps, fast corner) | met after the clock tree | +0.060 ns with ideal clocks only; no tree yet | runs/place_second.rst |
 | Cycles per column, four lanes | at most 1,600 | 1,536 | bench run `workload`, 31df75c |
 | Utilization, core less keep-out (plan's definition) | 45 % in a 2:1 outline | 44.96 % (sign-off's utilisation_pct definition, whole core: 43.09 %), die 3,710 x 1,855 um | runs/place_first.rst |
 | Monitor keep-out | about 4 % of the outline, a third in from the west | 524.9 x 525.0 um, 4.00 %, no cells or met1-met3 shapes | `make check_floorplan`, runs/place_first.rst |
