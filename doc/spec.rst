@@ -386,3 +386,24 @@ Data flows west to east along the central band.
 The prefix, window, lanes and ``stx_dp_best`` sit west of the keep-out, with the lanes against it.
 Only the column-bank and control nets, about 250, pass the keep-out above and below it.
 Backtrack sits east of the keep-out above the column banks, merge between the stixel lists and the parents, and the accumulator below the object table next to the output pins.
+
+Sizes and margins
+-----------------
+
+Column time.
+At four lanes a row takes ``ceil(24 / 4) = 6`` cycles, so the DP takes ``256 * 6 = 1,536`` cycles a column, and the bench measures exactly that in steady state, because the zero vector for ``P[0]`` and the lane fill overlap the previous column.
+Both pairs' frames take ``2 * 384 * 1,536 / 79 MHz = 14.9 ms`` of each 33 ms frame period.
+
+Outline.
+The nine macros take 2,116,838 um2.
+The first synthesis gave 684,040 um2 of standard cells after the scan flop swap, so at 45% the core less the keep-out is ``(2,116,838 + 684,040 + taps) / 0.45``, and with the keep-out of 4% of the outline added the die comes out at 3,710 x 1,855 um, a 2:1 rectangle with the core 20 um inside it.
+The keep-out is then a 525 um square (4.00%), centred at x = 1,237 um (a third of the die width) and half height.
+
+Timing.
+At the slow corner a path between registers has ``12.66 - 0.38 = 12.28 ns`` before derates, and the 5% late derate and the flop's setup (about 0.45 ns for sdfxtp) leave about 11.2 ns of logic and wire.
+Paths between the clocks carry another 150 ps of pin skew at setup and hold.
+A read of any macro has half a cycle, about 6 ns less the macro's 10%-derated clock-to-output, from the falling edge to its capture register, which is why each capture register sits in the wrapper next to the macro.
+
+Production ECO.
+3% of the instances is about 2,600 at the present size (87,988 placed standard cells), and the hold buffers that the ECO adds must stay under 8% of the cell area, about 54,000 um2.
+Every endpoint that the base flow leaves with less than 20 ps of hold slack above its 40 ps uncertainty needs work at 60 ps, so the base flow repairs hold with a margin of about 30 ps.
