@@ -110,7 +110,7 @@ Second review
      - A 15-bit running mean froze after 100 stixels, and a 15-bit reduced sum dropped values below 32.
      - serious
      - Running means with dithered rounding from an LFSR that the model copies; the model bounds the error against the exact mean.
-     - the model's check when it writes the cases (passed, worst 0.81 of the allowed 2); every object record against the model (passed)
+     - the model's check when it writes the cases (passed, within the allowed 2); every object record against the model (passed)
    * - R3 Paths between the clocks had no allowance for pin skew
      - A 200 ps offset between the pins on the chip broke hold on paths that block sign-off passed.
      - serious
