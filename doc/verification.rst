@@ -87,9 +87,9 @@ Every case except ``workload`` ends its last frame with a short column, so no fr
      - 3,272
      - 4,097
    * - ``union``
-     - Twenty columns of drawn object segments. Groups of rank 0 to 3 are built by equal-rank unions and then chained in one column, so a find takes three steps. A loose group and a V of two groups close in mid-frame.
+     - Twenty columns of drawn object segments. Groups of rank 0 to 3 are built by equal-rank unions and then chained in one column, so a find takes three steps. A loose group and a V of two groups close in mid-frame. Four shapes join two or three groups of different ranks through one stixel, in two of which the first root found loses. A ladder of neighbouring flows differing by 261 to 280 must not match at FLOW_TOL 32, while differences of 29 must. Depth and flow wander from column to column, and a one-cell object sits at row 255 in every even column.
      - 5,150
-     - 353
+     - 487
    * - ``core_reset``
      - A short frame and a drain, then a frame cut by a core reset in its fourth column, whose 46 records carry tag 1. Six junk beats after the reset are discarded and counted, and the next frame is numbered 0 again.
      - 2,038
@@ -107,9 +107,12 @@ Every case except ``workload`` ends its last frame with a short column, so no fr
      - 1,044
      - 62
    * - ``random``
-     - Four short frames from a seeded random street scene, with random but sensible penalties and thresholds.
+     - Four short frames from a seeded random street scene, with random but sensible penalties and thresholds. A near object fills rows 0 to 15 with ground above it, so ground segments start where the ground residual prefix has passed 2^15.
      - 4,513
-     - 231
+     - 265
+
+The ``worst_column`` run holds ``m_axis_tready`` low for 8,000 cycles after the first object record of each frame, so about 255 object records queue behind the stalled sink.
+The ``aborts`` run holds the sink low from before a one-beat aborted frame until the next frame's first column has been taken, so two trailers wait while that frame's stixels queue.
 
 Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
 The ``ctrl_reset`` case repeats the same register writes after the reset, so it cannot tell a core that samples its configuration at frame start from one that reads the live registers mid-frame.

@@ -188,7 +188,8 @@ class Case:
                 rows=sorted((s.bottom, s.top) for s in stixels),
                 segments=[(s.bottom, s.top) for s in stixels if s.kind == model.OBJECT],
                 largest_cost=int(result.costs[valid].max()),
-                total=int(result.best[ROWS])))
+                total=int(result.best[ROWS]),
+                high_ground=high_ground_matters(result)))
 
         return model.run_case(self.writes(), self.items, keep_columns=True, column_hook=hook)
 
@@ -211,6 +212,22 @@ class Case:
 
         lines = [f"{value:08X}" for value in block.counts()]
         (folder / "counts.hex").write_text(header + "\n".join(lines) + "\n")
+
+
+def high_ground_matters(result):
+    """True when a ground stixel starts at a GR prefix of 2^15 or more and the segmentation would change if
+    the ground cost of every segment that starts at such a prefix were 2^15 higher."""
+    gr = result.prefix.gr
+    if not any(s.kind == model.GROUND and gr[s.bottom] & 0x8000 for s in result.stixels):
+        return False
+    costs = result.costs.copy()
+    end = np.arange(1, ROWS + 1)[:, None]
+    start = np.maximum(end - model.LENGTHS[None, :], 0)
+    high = (gr[start] & 0x8000) != 0
+    costs[:, :, model.GROUND] += np.where(high & (costs[:, :, model.GROUND] < model.INVALID_COST), 1 << 15, 0)
+    _, backpointer = model.dynamic_programme(costs)
+    changed = model.backtrack(backpointer, result.prefix)
+    return [(s.kind, s.bottom, s.top) for s in changed] != [(s.kind, s.bottom, s.top) for s in result.stixels]
 
 
 # Checks
@@ -501,9 +518,48 @@ def union_columns():
         elif 15 <= column <= 17:
             segments.append((178, 186))
 
-        segments.sort(reverse=True)
-        columns.append([(bottom, top, UNION_DEPTH + column, 0) for bottom, top in segments])
+        # Depth and flow wander up and down, so the accumulator sees differences of both signs
+        depth = UNION_DEPTH + DEPTH_WANDER[column % len(DEPTH_WANDER)]
+        motion = 10 if column % 2 else -10
+        drawn = [(bottom, top, depth, motion) for bottom, top in segments]
+
+        drawn += [(bottom, top, depth, motion) for bottom, top in ROOT_SHAPES.get(column, [])]
+        drawn.append((LADDER[0], LADDER[1], depth, LADDER_FLOWS[column]))
+        if column % 2 == 0:
+            drawn.append((ROWS - 1, ROWS - 1, depth, motion))
+
+        drawn.sort(reverse=True)
+        columns.append(drawn)
     return columns
+
+
+DEPTH_WANDER = [0, 6, 12, 6, 0, -6, -12, -6]
+
+# Flow ladder. Neighbours alternate between a flow step of 261 to 280, which must not match at a FLOW_TOL
+# of 32, and a step of 29, which must.
+LADDER = (220, 227)
+LADDER_FLOWS = [0, 270, 299, 19, 48, 310, 281, 10, -19, -290, -261, 0, 29, 300, 271, 0, -29, -300, -271, -1]
+
+# Shapes of groups that one stixel joins, top first. The last stixel of each shape meets every group of the
+# shape and reaches past their rows. In columns 0 to 6 the first group found has the highest or an equal rank
+# and wins every union, in columns 10 to 17 it has rank 0 and loses every union, so in both the surviving root
+# differs from one of the roots found.
+ROOT_SHAPES = {
+    0: [(98, 99), (102, 103), (106, 107), (111, 111), (115, 115), (119, 119), (123, 123)],
+    1: [(98, 99), (102, 107), (111, 115), (119, 123)],
+    2: [(98, 99), (102, 107), (111, 123)],
+    3: [(97, 111)],
+    5: [(116, 118), (108, 110)],
+    6: [(107, 119)],
+    10: [(121, 122), (117, 118), (113, 114), (109, 109), (105, 105), (101, 101), (97, 97)],
+    11: [(121, 122), (113, 118), (105, 109), (97, 101)],
+    12: [(121, 122), (113, 118), (97, 109)],
+    13: [(109, 123)],
+    15: [(121, 122), (113, 114), (109, 110)],
+    16: [(121, 122), (109, 114)],
+    17: [(108, 123)],
+}
+ROOT_JOINS = [(0, 3), (5, 6), (10, 13), (15, 17)]
 
 
 def build_union():
@@ -530,6 +586,25 @@ def check_union(check, case, block, extra):
     frame = block.frames[0]
     early = [group for group in frame.closed_groups if group.last_column < frame.columns - 1]
     check(name, len(early) >= 2, "groups should close mid-frame")
+
+    # joins of several roots
+    for first, last in ROOT_JOINS:
+        (bottom, top), = ROOT_SHAPES[last]
+        shape = {(column, low, high) for column in range(first, last + 1) for low, high in ROOT_SHAPES[column]}
+        earlier = [(low, high) for column, low, high in shape if column < last]
+        group = next((group for group in frame.closed_groups if (last, bottom, top) in group.trace.members), None)
+        fields = {} if group is None else model.decode_record(group.record)
+        check(name, group is not None and set(group.trace.members) == shape and group.last_column == last
+              and (fields["bottom"], fields["top"]) == (min(bottom, *(low for low, _ in earlier)),
+                                                        max(top, *(high for _, high in earlier)))
+              and (bottom < min(low for low, _ in earlier) or top > max(high for _, high in earlier)),
+              f"columns {first}-{last}: the shape does not end as one group closed by its last stixel")
+
+    # flow ladder groups are exactly the pairs of columns that lie within FLOW_TOL
+    ladder = sorted(sorted(column for column, _, _ in group.trace.members) for group in frame.closed_groups
+                    if any(bottom == LADDER[0] for _, bottom, _ in group.trace.members))
+    wanted = [[column, column + 1] for column in range(1, len(LADDER_FLOWS) - 1, 2)]
+    check(name, ladder == [[0]] + wanted + [[len(LADDER_FLOWS) - 1]], f"flow ladder groups {ladder}")
 
 
 def small_street(seed):
@@ -630,6 +705,8 @@ def build_random():
             first = int(rng.integers(0, 3))
             boxes.append(Box(first, first + int(rng.integers(1, 6)), contact,
                              min(contact + int(rng.integers(8, 60)), 200), depth, int(rng.integers(-200, 200))))
+        # A near object on the bottom 16 rows with ground above it lifts GR past 2^15 where the ground starts
+        boxes.append(Box(0, COLUMNS - 1, 0, 15, 3800 - 150 * frame, 0, "bonnet"))
         scene = StreetScene(9100 + frame, profile_ground, boxes, sky_bottom=int(rng.integers(180, 230)),
                             confidence_min=config.confidence_min, noise=int(rng.integers(1, 6)))
         columns = int(rng.integers(2, 6))
@@ -643,6 +720,8 @@ def check_random(check, case, block, extra):
     name = case.name
     check(name, len(block.frames) == 4 and all(frame.aborted for frame in block.frames), "four aborted frames")
     check(name, sum(frame.statistics.additions for frame in block.frames) > 0, "no group spans two columns")
+    high = sum(1 for entry in case.column_log if entry["high_ground"])
+    check(name, high >= len(case.column_log) // 2, f"only {high} columns depend on a ground cost above 2^15")
 
 
 CASES = {

@@ -16,6 +16,9 @@ module stx_tb;
   localparam int PROGRESS_LIMIT = 50000;
   localparam int AXI_WAIT_LIMIT = 2000;
   localparam int STALL_CYCLES = 12000;
+  localparam int OBJECT_STALL_CYCLES = 8000;
+  localparam int HOLD_AFTER_COLUMN = 1000;
+  localparam int HOLD_LIMIT = 12000;
   localparam int QUIET_CYCLES = 3000;
   localparam int JITTER_CYCLES = 2500;
   localparam int CORE_RESET_CYCLES = 16;
@@ -164,6 +167,9 @@ module stx_tb;
   int ready_mode;
   bit input_gaps;
   bit reset_jitter;
+  bit stall_on_objects;
+  int stall_cycles;
+  bit sink_hold;
   int response_delay_max;
   bit failed;
   longint core_cycle;
@@ -396,6 +402,13 @@ module stx_tb;
           stixel_next = index + 1;
         else
           object_next = index + 1;
+
+        // Stall behind the first object record of a frame, so that the rest of its groups queue up
+        if (stall_on_objects && record[63:62] == RECORD_OBJECT
+            && index == next_of_type(first, last, RECORD_OBJECT)) begin
+          stall_cycles = OBJECT_STALL_CYCLES;
+          stall_requests = stall_requests + 1;
+        end
       end
       RECORD_TRAILER: begin
         index = next_of_type(stixel_next, last, RECORD_STIXEL);
@@ -473,10 +486,12 @@ module stx_tb;
       @(posedge clk_core);
       if (stall_requests != stall_served) begin
         stall_served = stall_requests;
-        stall_left = STALL_CYCLES;
-        $display("m_axis_tready held low for %0d cycles from core cycle %0d", STALL_CYCLES, core_cycle);
+        stall_left = stall_cycles;
+        $display("m_axis_tready held low for %0d cycles from core cycle %0d", stall_cycles, core_cycle);
       end
-      if (stall_left > 0) begin
+      if (sink_hold) begin
+        next_ready = 1'b0;
+      end else if (stall_left > 0) begin
         stall_left = stall_left - 1;
         next_ready = 1'b0;
       end else if (ready_mode == READY_ALWAYS) begin
@@ -866,6 +881,41 @@ module stx_tb;
     return {RECORD_TRAILER, pair, 1'b1, frame_number[11:0], 17'd0, 11'd0, 9'd0, 11'd0};
   endfunction
 
+  // Sink hold over back-to-back frame starts
+  // The hold starts before the first of the two start-of-frame beats and ends once the first column of the
+  // frame after them has had time to queue its stixels, so both trailers must then leave ahead of that frame.
+  bit hold_used;
+  int hold_frames;
+  longint hold_start_cycle;
+  longint hold_column_cycle;
+
+  task automatic hold_sink();
+    sink_hold = 1;
+    hold_used = 1;
+    hold_frames = frames_started + 2;
+    hold_start_cycle = core_cycle;
+    hold_column_cycle = 0;
+    $display("m_axis_tready held low from core cycle %0d over two start-of-frame beats", core_cycle);
+  endtask
+
+  always @(posedge clk_core) begin
+    if (sink_hold) begin
+      if (hold_column_cycle == 0 && frames_started == hold_frames && track_in_frame && track_column >= 1)
+        hold_column_cycle = core_cycle;
+      if (hold_column_cycle != 0 && core_cycle - hold_column_cycle >= HOLD_AFTER_COLUMN) begin
+        $display("m_axis_tready released at core cycle %0d after %0d cycles, %0d trailers waiting, frame %0s",
+                 core_cycle, core_cycle - hold_start_cycle, frames_ended - trailers_received,
+                 track_in_frame ? "still open" : "ended");
+        if (frames_ended - trailers_received < 2)
+          fail("hold over two start-of-frame beats: fewer than two trailers can be waiting");
+        sink_hold = 0;
+      end else if (core_cycle - hold_start_cycle >= HOLD_LIMIT) begin
+        fail($sformatf("hold over two start-of-frame beats: the next frame's first column not taken in %0d cycles",
+                       HOLD_LIMIT));
+      end
+    end
+  end
+
   // Stream driver
   int beats_accepted;
   int longest_input_wait;
@@ -1067,8 +1117,12 @@ module stx_tb;
     for (int i = 1; i <= stim_count; i++) begin
       item = stim[i];
       case (item[39:36])
-        OP_BEAT:
+        OP_BEAT: begin
+          if (!hold_used && item[34] && track_in_frame && enable_expected && i < stim_count
+              && stim[i + 1][39:36] == OP_BEAT && stim[i + 1][34])
+            hold_sink();
           send_beat(item[35:34], item[33], item[31:0]);
+        end
         OP_CORE_RESET: begin
           reset_jitter_wait();
           reset_pins(RESET_CORE, CORE_RESET_CYCLES);
@@ -1693,6 +1747,13 @@ module stx_tb;
     stall_requests = 0;
     stall_served = 0;
     stall_left = 0;
+    stall_cycles = STALL_CYCLES;
+    stall_on_objects = 0;
+    sink_hold = 0;
+    hold_used = 0;
+    hold_frames = 0;
+    hold_start_cycle = 0;
+    hold_column_cycle = 0;
     irq_rose = 0;
     irq_previous = 1'b0;
     aw_accepted = 0;
@@ -1739,7 +1800,11 @@ module stx_tb;
     input_gaps = 0;
     reset_jitter = 0;
     case (test_name)
-      "workload", "worst_column", "exhaustion", "registers": ready_mode = READY_ALWAYS;
+      "workload", "exhaustion", "registers": ready_mode = READY_ALWAYS;
+      "worst_column": begin
+        ready_mode = READY_ALWAYS;
+        stall_on_objects = 1;
+      end
       "stall": ready_mode = READY_STALL;
       "aborts", "union": ready_mode = READY_RANDOM;
       "core_reset", "ctrl_reset", "both_resets": begin
