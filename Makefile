@@ -25,6 +25,11 @@ FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/floorplan.tcl $(SETUP_FILES))
 PDN_HASH := $(call digest,$(FLOORPLAN_HASH),flow/pdn.tcl)
 GLOBAL_HASH := $(call digest,$(PDN_HASH),flow/global_place.tcl)
 PLACE_HASH := $(call digest,$(GLOBAL_HASH),flow/place.tcl)
+SCAN_HASH := $(call digest,$(PLACE_HASH),flow/scan.tcl)
+CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl)
+ROUTE_HASH := $(call digest,$(CTS_HASH),flow/route.tcl)
+FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/def2gds.py)
+SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
 
 # Runs a stage, logs it and records its run time.
 define stage
@@ -37,7 +42,8 @@ define stage
 	@touch $@
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place check_floorplan early ci ci_function ci_cases ci_flow clean
+.PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim signoff check_floorplan early \
+  ci ci_function ci_cases ci_flow clean
 
 all: check_floorplan
 
@@ -47,6 +53,11 @@ floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
 pdn: $(STAMPS)/pdn-$(PDN_HASH)
 global_place: $(STAMPS)/global_place-$(GLOBAL_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
+scan: $(STAMPS)/scan-$(SCAN_HASH)
+cts: $(STAMPS)/cts-$(CTS_HASH)
+route: $(STAMPS)/route-$(ROUTE_HASH)
+finish: $(STAMPS)/finish-$(FINISH_HASH)
+scan_sim: $(STAMPS)/scan_sim-$(SCAN_SIM_HASH)
 
 $(STAMPS)/kit-$(KIT_HASH):
 	$(call stage,kit,python3 flow/kit_views.py $(KIT))
@@ -66,6 +77,25 @@ $(STAMPS)/global_place-$(GLOBAL_HASH): | $(STAMPS)/pdn-$(PDN_HASH)
 # The layout picture needs an offscreen display for Qt.
 $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global_place-$(GLOBAL_HASH)
 	$(call stage,place,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
+
+$(STAMPS)/scan-$(SCAN_HASH): | $(STAMPS)/place-$(PLACE_HASH)
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/scan-$(SCAN_HASH)
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+$(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
+
+$(STAMPS)/scan_sim-$(SCAN_SIM_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
+	$(call stage,scan_sim,python3 tests/scan/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_sim)
+
+# Sign-off reads the final views that signoff/stx.toml names, so it runs on the default build folder.
+signoff: finish scan_sim
+	signoff run signoff/stx.toml
 
 check_floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_floorplan.txt

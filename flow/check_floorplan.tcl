@@ -299,15 +299,31 @@ foreach inst [$block getInsts] {
     incr stitched
   }
 }
+# A database from before stitching has every SCD on scan_en, and one from after has none there.
+set scan_chains_stitched [expr {$stitched > 0}]
 if {$scan_chains_stitched} {
   set chains 0
+  set outputs 0
   foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [[$bterm getNet] getITermCount] > 0} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    if {[string match scan_in* [$bterm getName]] && [$net getITermCount] > 0} {
       incr chains
     }
+    if {[string match scan_out* [$bterm getName]]} {
+      # Back through the port buffer and any repair buffers to the last flop.
+      set driver [$net getFirstOutput]
+      while {$driver ne "NULL" && [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[$driver getInst] findITerm A] getNet]
+        set driver [expr {$driver eq "NULL" ? "NULL" : [$driver getFirstOutput]}]
+      }
+      if {$driver ne "NULL" && [string match sky130_fd_sc_hd__sdfxtp_* [[[$driver getInst] getMaster] getName]]} {
+        incr outputs
+      }
+    }
   }
-  result scan [expr {$plain == 0 && $chains == $scan_chains && $stitched == $flops}] \
-    "$flops scan flops, $plain plain flops, $chains of $scan_chains chains fed, $stitched flops stitched"
+  result scan [expr {$plain == 0 && $chains == $scan_chains && $outputs == $scan_chains && $stitched == $flops}] \
+    "$flops scan flops, $plain plain flops, $chains of $scan_chains chains fed, $outputs driven by a flop, $stitched flops stitched"
 } else {
   result scan [expr {$plain == 0 && $flops > 0 && $stitched == 0}] \
     "$flops scan flops, $plain plain flops, chains not stitched at this stage (count not checked)"

@@ -23,7 +23,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 | Global route overflow, met1-met4 | none | 0 | runs/place_first.rst |
 | Maximum transition | 1.5 ns (1.0 ns at the production ECO) | broken on the unbuffered `scan_en` net and the SRAM port-1 tie-offs until scan stitching | runs/place_first.rst |
 | Line and branch coverage | 90 % | 97.4 % lines, 94.8 % branches | `signoff --only coverage`, 31df75c |
-| Mutants | 85 % of 30, 70 % of 20 control | 90 %, 75 % | `signoff --only mutants`, 31df75c |
+| Mutants | 85 % of 30, 70 % of 20 control | 96.7 %, 80 % (29 of 30, 16 of 20) | `signoff --only mutants`, 922d338 |
 | Static IR drop | 3 % per rail | not run | |
 | Setup and hold with parasitics, both modes, DRC, LVS | SIGNOFF PASS | not run | |
 | Production ECO (60 ps hold, 1.0 ns transition) | at most 3 % of instances, hold buffers under 8 % of cell area | not run | |
