@@ -125,4 +125,4 @@ Second review
      - With trailer N stalled and frame N+1 aborted after one beat, frame N+2's stixels carried N's parity.
      - serious
      - Queue entries carry no parity; the marker and trailer barrier keeps any number of frames apart.
-     - bench run ``aborts`` has a one-beat aborted frame between two frames under random backpressure (passed); the exact stalled-trailer sequence of the case is not forced by the bench
+     - bench run ``aborts`` holds the sink over trailer N, a one-beat aborted frame and the next frame's first column (passed)
