@@ -2,3 +2,5 @@ run,commit or state,stage reached,WNS (ns),TNS (ns),worst hold (ns),overflow,DRC
 flow_bringup,temporary netlist in a scratch folder (not a design figure),place,n/a,n/a,n/a,n/a,not run,n/a,45.15,19097
 place_first,6b92256 RTL with the first committed flow,place,1.289,0.000,0.067,0,not run,677079,44.96,87988
 place_second,7a77bb5,place,1.238,0.000,0.060,0,not run,see report,44.96,87988
+backend_bringup,earlier placement in a scratch folder (back end scripts under development),detailed route iteration 2 (stopped),-0.578,-1.931,0.019,0,47013 router violations after iteration 1,2917072 (design area with taps and macros),44 (whole core),95247
+backend_first,committed RTL and front end with the back end scripts of the working tree,detailed route (running),0.289,0.000,0.030,0,19087 router violations after iteration 3,2919540 (design area with taps and macros),44 (whole core),95734
