@@ -30,6 +30,7 @@ CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl)
 ROUTE_HASH := $(call digest,$(CTS_HASH),flow/route.tcl)
 FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/def2gds.py)
 SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
+VIEWS_HASH := $(call digest,$(FINISH_HASH),flow/views.tcl)
 
 # Runs a stage, logs it and records its run time.
 define stage
@@ -42,8 +43,8 @@ define stage
 	@touch $@
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim signoff check_floorplan early \
-  ci ci_function ci_cases ci_flow clean
+.PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim views signoff check_floorplan \
+  check_final early ci ci_function ci_cases ci_flow clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
 
@@ -58,6 +59,10 @@ cts: $(STAMPS)/cts-$(CTS_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
 finish: $(STAMPS)/finish-$(FINISH_HASH)
 scan_sim: $(STAMPS)/scan_sim-$(SCAN_SIM_HASH)
+views: $(STAMPS)/views-$(VIEWS_HASH)
+
+# Hand-off views, all written to $(BUILD)/views
+gds lef liberty netlist spef sdc: views
 
 $(STAMPS)/kit-$(KIT_HASH):
 	$(call stage,kit,python3 flow/kit_views.py $(KIT))
@@ -93,9 +98,24 @@ $(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 $(STAMPS)/scan_sim-$(SCAN_SIM_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
 	$(call stage,scan_sim,python3 tests/scan/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_sim)
 
-# Sign-off reads the final views that signoff/stx.toml names, so it runs on the default build folder.
-signoff: finish scan_sim
-	signoff run signoff/stx.toml
+# Each timing view is written in a session with its corner alone.
+$(STAMPS)/views-$(VIEWS_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
+	$(call stage,views,{ CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl; })
+
+# Sign-off
+# The project's own checks run after the command whatever its verdict, and the target fails
+# when any of them fails.
+signoff: finish
+	@status=0; \
+	signoff run signoff/stx.toml -D build=$(BUILD) -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory scan_sim || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check_final || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+check_final: finish
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_final.txt
 
 check_floorplan: place
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_floorplan.txt

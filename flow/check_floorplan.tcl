@@ -101,17 +101,28 @@ set blocked [expr {"met1" in $obstructed && "met2" in $obstructed && "met3" in $
 result keepout_metal [expr {$shapes == 0 && $blocked}] "$shapes met1-met3 shapes inside, routing obstructions on [lsort $obstructed]"
 
 # Utilization
-# Cells, taps and macros over the core less the keep-out.
+# Cells, taps and macros over the core less the keep-out, without filler. A placed database is
+# held to the target less the growth that the tree, repair and diodes add later.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set target [expr {$routed ? $utilization : $utilization - $late_growth}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set measured [expr {$cell_area / ($core_area - $keep_area)}]
-result utilization [expr {abs($measured - $utilization) <= $utilization_tolerance}] \
-  [format "%.2f %% (target %.1f %%, tolerance %.1f points), %.2f %% over the whole core" \
-    [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $cell_area / $core_area}]]
+result utilization [expr {abs($measured - $target) <= $utilization_tolerance}] \
+  [format "%.2f %% (%s target %.1f %%, tolerance %.1f points), %.2f %% over the whole core" \
+    [expr {100 * $measured}] [expr {$routed ? "routed" : "placed"}] [expr {100 * $target}] \
+    [expr {100 * $utilization_tolerance}] [expr {100 * $cell_area / $core_area}]]
 
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($ratio - $aspect_ratio) < 0.001}] [format "die %.2f x %.2f um, ratio %.3f" [um [$die dx]] [um [$die dy]] $ratio]

@@ -58,6 +58,10 @@ foreach corner {slow fast} {
 report_tns -max -digits 3 >> $summary
 report_clock_skew -setup -digits 3 >> $summary
 report_clock_skew -hold -digits 3 >> $summary
+# Insertion delay over every register and macro clock pin
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 3 >> $summary
+}
 report_check_types -max_slew -max_capacitance -violators >> $summary
 report_design_area >> $summary
 puts [exec cat $summary]

@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Utilization counts cells, taps and macros over the core less the keep-out. Taps fill one
+# Utilization counts cells, taps and macros over the core less the keep-out, and the routed
+# layout must reach the target after the late growth. Taps fill one
 # site in every 2 x 14 um of each free row, so they are estimated from the free area.
 set tap_density [expr {$site_width / (2.0 * $tap_distance)}]
 proc utilization_at {die_height} {
@@ -69,7 +70,7 @@ set low 200.0
 set high 10000.0
 while {$high - $low > 0.01} {
   set middle [expr {($low + $high) / 2}]
-  if {[utilization_at $middle] > $utilization} {
+  if {[utilization_at $middle] > $utilization - $late_growth} {
     set low $middle
   } else {
     set high $middle
@@ -228,7 +229,8 @@ puts $report [format "keep-out     %.2f %.2f %.2f %.2f um (%.1f um square)" $kee
 puts $report [format "cell area    %.0f um2 after scan swap (%d flops)" $cell_area $swapped]
 puts $report [format "macro area   %.0f um2" $macro_area]
 puts $report [format "growth       %.2f" $place_growth]
-puts $report [format "planned      %.2f %% utilization" [expr {100 * [utilization_at $die_height]}]]
+puts $report [format "planned      %.2f %% utilization at placement, %.2f %% routed" \
+  [expr {100 * [utilization_at $die_height]}] [expr {100 * ([utilization_at $die_height] + $late_growth)}]]
 close $report
 report_design_area
 

@@ -13,7 +13,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 35 -cap_margin 20
 
 # Detailed placement
 detailed_placement

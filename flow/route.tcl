@@ -44,15 +44,18 @@ proc legalize {} {
 
 estimate_parasitics -global_routing
 timing_summary "global route" $reports/global_route_timing_before.txt
-repair_design
+repair_design -slew_margin 35 -cap_margin 20
 legalize
 
 # Antennas
 # The margin leaves room for the detailed routes, which come out longer than the global ones.
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
+# The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
+# The slew margin of 35% stays under the production stepping's 1.0 ns.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
 estimate_parasitics -global_routing
+repair_design -slew_margin 35 -cap_margin 20
 # scan_en is left free, so the shift paths from each Q to the next SCD keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100

@@ -4,7 +4,7 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set_thread_count 4
+set_thread_count 8
 
 # Kit views
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
@@ -12,13 +12,17 @@ set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set macro_lefs [lsort [glob $::env(KIT)/sky130_sram_*.lef]]
 set macro_libs [lsort [glob $::env(KIT)/sky130_sram_*.lib]]
 
-define_corners slow fast
-read_liberty -corner slow $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty -corner fast $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-# The SRAMs have only a typical view, so it stands in at both corners.
-foreach lib $macro_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
+# A hand-off timing view is written with its corner alone, because with both corners loaded the
+# fast model takes the slow corner's clock-to-output.
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : {slow fast}}]
+set corner_libs [dict create slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib]
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sky130_fd_sc_hd/lib/[dict get $corner_libs $corner]
+  # The SRAMs have only a typical view, so it stands in at both corners.
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
 }
 
 set sdc_file constraints/func.sdc
@@ -36,6 +40,10 @@ set row_height 2.72
 set site_width 0.46
 # Placement growth through repair, measured at the first placement of the real netlist.
 set place_growth 1.00
+# The clock trees, hold buffers and antenna diodes add cells after placement, 0.86 points of
+# utilization on the first run to global route. The outline leaves room for them, so that the
+# routed layout comes out at the target.
+set late_growth 0.009
 
 # Macros
 # Global routing cells are 6.9 um square from the die origin. A macro top edge 0.8 um above a
@@ -72,7 +80,10 @@ set scan_chains 8
 set scan_chains_stitched 0
 
 # Placement
-set place_density 0.60
+# The first placement at 0.60 packed the DP west of the keep-out at that density and left the
+# south-west empty. Global routing then overflowed next to the north row unless met3 and met4
+# kept 90% of their tracks, and detailed routing was slow to converge there.
+set place_density 0.50
 # Units that belong west of the keep-out, each as an instance prefix.
 set west_units {prefix window dp_best}
 

@@ -6,10 +6,14 @@ patience = 4
 # clk_ctrl is clk_core divided by two outside the block, with aligned edges
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# The flow's build folder, which make passes on
+[vars]
+build = "build/stx"
+
 [files]
-synth = "build/stx/1_synth.v"
-odb = "build/stx/final.odb"
-gds = "build/stx/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,17 +26,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
-lef = "build/stx/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 # run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
-lef = "build/stx/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 # run-time copy with antenna gate areas on the inputs, written by flow/kit_views.py
-lef = "build/stx/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # Reset pins
 [[crossing]]
