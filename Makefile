@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim views signoff check_floorplan \
-  check_final early ci ci_function ci_cases ci_flow clean gds lef liberty netlist spef sdc
+  check_final early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
 
@@ -126,7 +126,7 @@ early: place
 # Continuous integration
 # CI runs the flow through detailed placement, because global placement alone leaves cells
 # over the keep-out edge that only legalization moves out.
-ci: ci_cases xcheck ci_function ci_flow
+ci: ci_cases xcheck ci_function ci_flow ci_scan
 
 ci_cases:
 	rm -rf $(BUILD)/cases
@@ -138,6 +138,11 @@ ci_function:
 
 ci_flow: check_floorplan
 	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb --out $(BUILD)/signoff_early
+
+# The scan shift simulation on the stitched netlist, ahead of the clock trees
+ci_scan: scan
+	NETLIST_DB=$(BUILD)/4_scan.odb NETLIST=$(BUILD)/4_scan.v $(OPENROAD) flow/netlist.tcl > $(LOGS)/netlist.log 2>&1
+	python3 tests/scan/scan_shift.py --netlist $(BUILD)/4_scan.v --work $(BUILD)/scan_sim_stitched
 
 clean:
 	rm -rf $(BUILD)

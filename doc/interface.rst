@@ -253,6 +253,7 @@ The AXI4-Lite slave has a 12-bit byte address, 32-bit data and ``wstrb``, on ``c
 It takes one write and one read at a time.
 AW and W may come in either order or together.
 Every response is OKAY (0) except the refused profile accesses below, which get SLVERR (2).
+Address bits 1 and 0 are ignored, because every register is a whole word.
 Addresses that no register uses read as 0 and ignore writes.
 A read and a write that are both ready in the same ``clk_ctrl`` cycle are taken write first, so a read of the same address returns the new value.
 

@@ -371,7 +371,7 @@ Every port has a register next to its pin.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle sized for 45% utilization, counted as (standard cells, taps and macros) over (core area less the keep-out).
+The outline is a 2:1 rectangle sized for 45% utilization of the routed layout, counted as (standard cells, taps, diodes and macros) over (core area less the keep-out), with filler left out.
 The nine macros take 2.12 mm2.
 The monitor keep-out is a square of 4% of the outline, centred a third of the way in from the west edge at half height, with no cells and no met1 to met3 shapes.
 
@@ -396,8 +396,11 @@ Both pairs' frames take ``2 * 384 * 1,536 / 79 MHz = 14.9 ms`` of each 33 ms fra
 
 Outline.
 The nine macros take 2,116,838 um2.
-The first synthesis gave 684,040 um2 of standard cells after the scan flop swap, so at 45% the core less the keep-out is ``(2,116,838 + 684,040 + taps) / 0.45``, and with the keep-out of 4% of the outline added the die comes out at 3,710 x 1,855 um, a 2:1 rectangle with the core 20 um inside it.
-The keep-out is then a 525 um square (4.00%), centred at x = 1,237 um (a third of the die width) and half height.
+The first synthesis gave 684,040 um2 of standard cells after the scan flop swap.
+The clock trees, hold buffers and antenna diodes then add about 55,000 um2, which was 0.86 points of utilization from placement to global route on the first routed run, so the outline is sized for 44.1% at placement and 45% once routed.
+The core less the keep-out is therefore ``(2,116,838 + 684,040 + taps) / 0.441``, and with the keep-out of 4% of the outline added the die comes out at 3,748 x 1,874 um, a 2:1 rectangle with the core 20 um inside it.
+The keep-out is then a 530 um square (4.00%), centred at x = 1,249 um (a third of the die width) and half height.
+The floorplan check holds a placed database to 44.1% and a routed one to 45%, each within half a point.
 
 Timing.
 At the slow corner a path between registers has ``12.66 - 0.38 = 12.28 ns`` before derates, and the 5% late derate and the flop's setup (about 0.45 ns for sdfxtp) leave about 11.2 ns of logic and wire.
@@ -407,3 +410,9 @@ A read of any macro has half a cycle, about 6 ns less the macro's 10%-derated cl
 Production ECO.
 3% of the instances is about 2,600 at the present size (87,988 placed standard cells), and the hold buffers that the ECO adds must stay under 8% of the cell area, about 54,000 um2.
 Every endpoint that the base flow leaves with less than 20 ps of hold slack above its 40 ps uncertainty needs work at 60 ps, so the base flow repairs hold with a margin of about 30 ps.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit 6b92256, which every layout run so far has used.
+A later change to it needs a reason from a sign-off report, a review or a failing test, given in its commit message.

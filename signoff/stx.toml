@@ -45,11 +45,16 @@ from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-flop synchronizer in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both pins inactive during shift"
+# Tied and unused port bits
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers only OKAY (0) or SLVERR (2), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte offset within it is not decoded"
 
 # Scan
 [[inserted]]
