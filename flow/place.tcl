@@ -11,6 +11,35 @@ set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 # conb_1 beside some cells breaks npc.2 in the GDS.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SRAM read data
+# The SRAM views limit each dout pin to 27.6 fF, the top of their tables, and global routing
+# left 22 of the wires to the capture registers over it, which repair does not mend on a macro's
+# pin. A buffer just outside each pin takes the wire instead, and is kept out of later repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y - [$box yMin] > [$box yMax] - $y ? [$box yMax] + 5 * $dbu : [$box yMin] - 5 * $dbu}]
+    insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]] \
+      -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name sram_read_buffer_ \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        [$load getInst] setDoNotTouch 1
+      }
+    }
+    incr read_buffers
+  }
+}
+puts "SRAM read buffers: $read_buffers"
+
 # Repair
 estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 20

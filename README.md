@@ -58,10 +58,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It regenerates the cases and compares them with the committed ones, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement with the floorplan check, and runs `signoff run signoff/stx.toml --early` on the placed database.
+It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through detailed placement with the floorplan check, runs `signoff run signoff/stx.toml --early` on the placed database, and stitches the scan chains and flushes every chain in simulation.
 It takes about 50 minutes, most of it placement.
 
-Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`.
-`make signoff` rebuilds everything and runs `signoff run signoff/stx.toml` with the scan shift simulation; it has not completed yet.
+Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`.
+`make views` (or `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) writes the hand-off views to `build/stx/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF for both corners and the SDC.
+`make signoff` rebuilds everything from the checkout, runs `signoff run signoff/stx.toml --record` (every check, both modes), and then the project's own checks: the scan shift simulation on the final netlist, the four-state reset check, the floorplan check on the final database (utilization, keep-out, pin sides, macro rows and orientation, routing layers, scan) and the hand-off views.
+The clock skew and insertion delay over every register and macro clock pin are in `build/stx/reports/final_summary.txt`, and the production stepping's figures in `build/stx/reports/eco_estimate.txt`.
+The SDC sets no slew limit on clock paths, so no clock-slew script is needed.
 Each stage is redone only when the content of its inputs changes.
 Results go to `build/stx/`.
