@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim views signoff check_floorplan \
-  check_final early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
+  check_final picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
 
@@ -113,6 +113,12 @@ signoff: finish
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+# Layout picture of the final database; the small copy is the one that runs/ keeps.
+picture: finish
+	PICTURE_DB=$(BUILD)/final.odb PICTURE=$(BUILD)/reports/final.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(BUILD)/reports/final.png -resize 1200x $(BUILD)/reports/final_small.png
 
 check_final: finish
 	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_final.txt
