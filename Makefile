@@ -27,7 +27,8 @@ GLOBAL_HASH := $(call digest,$(PDN_HASH),flow/global_place.tcl)
 PLACE_HASH := $(call digest,$(GLOBAL_HASH),flow/place.tcl)
 SCAN_HASH := $(call digest,$(PLACE_HASH),flow/scan.tcl)
 CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl)
-ROUTE_HASH := $(call digest,$(CTS_HASH),flow/route.tcl)
+ROUTE_GLOBAL_HASH := $(call digest,$(CTS_HASH),flow/route_global.tcl)
+ROUTE_HASH := $(call digest,$(ROUTE_GLOBAL_HASH),flow/route.tcl)
 FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/def2gds.py)
 SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
 VIEWS_HASH := $(call digest,$(FINISH_HASH),flow/views.tcl)
@@ -43,7 +44,7 @@ define stage
 	@touch $@
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place scan cts route finish scan_sim views signoff check_floorplan \
+.PHONY: all kit synth floorplan pdn global_place place scan cts route_global route finish scan_sim views signoff check_floorplan \
   check_final picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
@@ -56,6 +57,7 @@ global_place: $(STAMPS)/global_place-$(GLOBAL_HASH)
 place: $(STAMPS)/place-$(PLACE_HASH)
 scan: $(STAMPS)/scan-$(SCAN_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
+route_global: $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
 finish: $(STAMPS)/finish-$(FINISH_HASH)
 scan_sim: $(STAMPS)/scan_sim-$(SCAN_SIM_HASH)
@@ -89,7 +91,10 @@ $(STAMPS)/scan-$(SCAN_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/scan-$(SCAN_HASH)
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+$(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH): | $(STAMPS)/cts-$(CTS_HASH)
+	$(call stage,route_global,$(OPENROAD) flow/route_global.tcl)
+
+$(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH)
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
 $(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)

@@ -1,73 +1,10 @@
-# Global route, antenna repair, detailed route and fill of stx
+# Detailed route and fill of stx
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/4_cts.odb
+read_db $build/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints
-
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
-# conb_1 beside some cells breaks npc.2 in the GDS.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# Global route
-# The reductions leave room on met1 and met2 for pin access, as at placement.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.10
-global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
-
-# Repair at global route
-# Setup at global route came out 1 to 2.5 ns worse than the placement estimate at the slow corner,
-# mostly in long nets of the DP, so both repairs run again on the routed parasitics.
-proc timing_summary {title file} {
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      puts "$title, $corner $delay"
-      report_checks -corner $corner -path_delay $delay -format slack_only -digits 3
-    }
-  }
-  report_tns -max -digits 3
-  report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $file
-  report_checks -corner fast -path_delay min -group_path_count 5 -digits 3 >> $file
-  report_check_types -max_slew -max_capacitance -violators >> $file
-  report_design_area >> $file
-}
-
-proc legalize {} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::reports/route_congestion_incremental.rpt
-}
-
-estimate_parasitics -global_routing
-timing_summary "global route" $reports/global_route_timing_before.txt
-repair_design -slew_margin 35 -cap_margin 20
-legalize
-
-# Antennas
-# The margin leaves room for the detailed routes, which come out longer than the global ones.
-# Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
-# The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
-# The slew margin of 35% stays under the production stepping's 1.0 ns.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_connect
-estimate_parasitics -global_routing
-repair_design -slew_margin 35 -cap_margin 20
-# scan_en is left free, so the shift paths from each Q to the next SCD keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 25
-set_case_analysis 0 [get_ports scan_en]
-legalize
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $reports/route_antenna_global.txt
-global_connect
-
-estimate_parasitics -global_routing
-timing_summary "global route, repaired" $reports/global_route_timing.txt
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
