@@ -408,7 +408,7 @@ Paths between the clocks carry another 150 ps of pin skew at setup and hold.
 A read of any macro has half a cycle, about 6 ns less the macro's 10%-derated clock-to-output, from the falling edge to its capture register, which is why each capture register sits in the wrapper next to the macro.
 
 Production ECO.
-3% of the instances is about 2,600 at the present size (87,988 placed standard cells), and the hold buffers that the ECO adds must stay under 8% of the cell area, about 54,000 um2.
+3% of the instances is about 2,870 at the present size (95,794 standard cells without taps at global route), and the hold buffers that the ECO adds must stay under 8% of the cell area, about 54,000 um2.
 Every endpoint that the base flow leaves with less than 20 ps of hold slack above its 40 ps uncertainty needs work at 60 ps, so the base flow repairs hold with a margin of about 30 ps.
 
 RTL freeze

@@ -5,31 +5,35 @@ It takes 256-cell disparity columns on a 32-bit AXI4-Stream, splits each column 
 Software sets it up over AXI4-Lite.
 It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) and `clk_ctrl` (39.5 MHz, divided from `clk_core`).
 
-![Placed layout: DP west of the monitor keep-out, macros in two rows](runs/place_first.png)
+![Placed layout of the first whole make signoff run: DP west of the monitor keep-out, macros in two rows](runs/release_place.png)
 
-**State: not signed off.** The RTL, testbench, model, constraints and the flow through placement, scan stitching, clock trees and global routing are in and run. The first detailed route had not converged (19,087 router violations after iteration 3), so there is no final database, GDS or whole sign-off run yet. RTL freeze has not been declared.
+**State: not signed off.** RTL freeze is declared at commit 6b92256 (specification, RTL freeze).
+The first whole `make signoff` from a clean checkout (runs/release_first.rst, commit 29ab490) ran through scan stitching, the clock trees and global routing with repair, with timing met at every step.
+Its detailed route still had 66 violations after iteration 35, more than three hours in, when the figures below were committed, so there is no final database, GDS or sign-off verdict yet.
 
 ## Targets and results
 
+Figures are from the run named, on the commit given. Figures before the detailed route rest on placement or global-route parasitics and the typical-only SRAM model, so they are estimates.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | placed, ideal clocks: WNS +1.238 ns, TNS 0 | runs/place_second.rst, 7a77bb5 |
-| clk_ctrl period | 25.32 ns | placed, ideal clocks: WNS +6.19 ns | runs/place_first.rst, RTL 6b92256 |
-| Hold (base 40 ps, fast corner) | met | +0.030 ns after the tree, at global route with repair (30 ps margin kept for the ECO) | runs/backend_first.rst, fadc208 |
-| Setup after the tree, slow corner | met | +0.929 ns after the tree, +0.289 ns at global route with repair | runs/backend_first.rst, fadc208 |
-| Clock trees | latencies matched | clk_core 3.338 ns, clk_ctrl 3.403 ns mean at the slow corner; clk_core skew 0.840 ns | runs/backend_first.rst |
-| Scan | eight chains, none changing clock | 7 x 1,622-1,623 flops on clk_core, 250 on clk_ctrl; all flushed by tests/scan/scan_shift.py on the post-tree netlist | runs/backend_first.rst |
-| Cycles per column, four lanes | at most 1,600 | 1,536 | bench run `workload`, 31df75c |
-| Utilization, core less keep-out (plan's definition) | 45 % in a 2:1 outline | 44.96 % (sign-off's utilisation_pct definition, whole core: 43.09 %), die 3,710 x 1,855 um | runs/place_first.rst |
-| Monitor keep-out | about 4 % of the outline, a third in from the west | 524.9 x 525.0 um, 4.00 %, no cells or met1-met3 shapes | `make check_floorplan`, runs/place_first.rst |
-| Cells | about 37,000 (estimate) | 89,869 after synthesis, 77,086 without buffers and ties | runs/lane_count.rst |
-| Global route overflow, met1-met4 | none | 0 | runs/place_first.rst |
-| Maximum transition | 1.5 ns (1.0 ns at the production ECO) | 312 pins over 1.5 ns after antenna repair at global route | runs/backend_first.rst |
-| Line and branch coverage | 90 % | 97.4 % lines, 94.8 % branches | `signoff --only coverage`, 31df75c |
-| Mutants | 85 % of 30, 70 % of 20 control | 96.7 %, 80 % (29 of 30, 16 of 20) | `signoff --only mutants`, 922d338 |
+| clk_core period, slow corner | 12.66 ns | placed, ideal clocks: WNS +1.793 ns; after the tree +1.473 ns; global route with repair +0.906 ns, TNS 0 | runs/release_first.rst, 29ab490 |
+| clk_ctrl period | 25.32 ns | global route with repair: WNS +4.667 ns | runs/release_first.rst, 29ab490 |
+| Hold (base 40 ps, fast corner) | met | +0.028 ns after the tree, +0.030 ns at global route with repair (30 ps margin kept for the production stepping) | runs/release_first.rst, 29ab490 |
+| Clock trees | latencies matched | mean 3.337 ns (clk_core) and 3.411 ns (clk_ctrl) at the slow corner; clk_core skew 0.926 ns | runs/release_first.rst, 29ab490 |
+| Scan | eight chains, none changing clock | 7 x 1,622-1,623 flops on clk_core, 250 on clk_ctrl; all flushed on the stitched netlist | `make ci`, a326be6 |
+| Cycles per column, four lanes | at most 1,600 | 1,536 | bench run `workload` in `make ci`, a326be6 |
+| Utilization, core less keep-out (plan's definition) | 45 % in a 2:1 outline | 44.08 % placed, against 44.1 % placed and 45 % routed planned; die 3,748 x 1,874 um | floorplan check, runs/release_first.rst, 29ab490 |
+| Monitor keep-out | about 4 % of the outline, a third in from the west | 529.9 x 530.4 um, 4.00 %, no cells or met1-met3 shapes | floorplan check, 29ab490 |
+| Cells | about 37,000 (estimate) | 89,860 after synthesis; 95,794 standard cells without taps at global route, 5,171 of them diodes | runs/release_first.rst, runs/lane_count.rst |
+| Global route overflow, met1-met4 | none | 0 | runs/release_first.rst, 29ab490 |
+| Detailed route, met1-met4 | no violation | 66 after iteration 35, not finished | runs/release_first.rst, 29ab490 |
+| Maximum transition | 1.5 ns (1.0 ns at the production ECO) | one net (10 pins) at 1.57 ns at global route after repair | runs/release_first.rst, 29ab490 |
+| Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | `make ci`, a326be6 |
+| Mutants | 85 % of 30, 70 % of 20 control | 96.7 %, 80 % (29 of 30, 16 of 20) | `make ci`, a326be6 |
 | Static IR drop | 3 % per rail | not run | |
-| Routing, setup and hold with parasitics, both modes, DRC, LVS | SIGNOFF PASS | not run: detailed routing unfinished | runs/backend_first.rst |
-| Production ECO (60 ps hold, 1.0 ns transition) | at most 3 % of instances, hold buffers under 8 % of cell area | not run | |
+| Setup and hold with parasitics, both modes, DRC, LVS | SIGNOFF PASS | not run: detailed route unfinished | runs/release_first.rst |
+| Production ECO (60 ps hold, 1.0 ns transition) | at most 3 % of instances, hold buffers under 8 % of cell area | not counted on a routed database | |
 
 The open items with their figures are listed in `signoff/pending`.
 
