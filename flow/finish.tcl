@@ -68,7 +68,7 @@ puts [exec cat $summary]
 
 # Production stepping
 # Its change raises the hold uncertainty by 20 ps and lowers the slew limit to 1.0 ns. We count
-# what an ECO would touch: endpoints with less than 20 ps of hold slack and nets over 1.0 ns.
+# what an ECO would touch: endpoints with less than 20 ps of hold slack and pins over 1.0 ns.
 set block [ord::get_db_block]
 proc endpoints_below {corner limit} {
   set found {}
@@ -88,12 +88,12 @@ set_clock_uncertainty -hold 0.06 [all_clocks]
 set_clock_uncertainty -hold 0.21 -from clk_core -to clk_ctrl
 set_clock_uncertainty -hold 0.21 -from clk_ctrl -to clk_core
 set_max_transition 1.0 [current_design]
-set slew_nets 0
+set slew_pins 0
 utl::redirectStringBegin
 report_check_types -max_slew -violators -digits 3
 foreach line [split [utl::redirectStringEnd] \n] {
   if {[regexp {^\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line]} {
-    incr slew_nets
+    incr slew_pins
   }
 }
 
@@ -115,9 +115,9 @@ foreach inst [$block getInsts] {
 set file [open $reports/eco_estimate.txt w]
 puts $file [format "standard cells (no taps or fill)          %d" $instances]
 puts $file [format "endpoints with hold slack below 20 ps     %d" [dict size $hold_pins]]
-puts $file [format "nets over 1.0 ns slew                     %d" $slew_nets]
+puts $file [format "pins over 1.0 ns slew                     %d" $slew_pins]
 puts $file [format "ECO touch count                           %d (%.2f %% of cells, limit 3 %%)" \
-  [expr {[dict size $hold_pins] + $slew_nets}] [expr {100.0 * ([dict size $hold_pins] + $slew_nets) / $instances}]]
+  [expr {[dict size $hold_pins] + $slew_pins}] [expr {100.0 * ([dict size $hold_pins] + $slew_pins) / $instances}]]
 puts $file [format "hold buffers                              %d, %.0f um2, %.2f %% of cell area (limit 8 %%)" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 close $file
