@@ -4,7 +4,7 @@ First whole make signoff
 This is the first ``make signoff`` from a clean checkout, on a build folder that started empty (``/var/cache`` on the build machine, eight threads).
 It started on commit da4a9f4 and was stopped once global placement had finished, to take the SRAM read buffers of 29ab490.
 The folder was then brought to 29ab490 and ``make signoff`` started again, so every stage from detailed placement on ran on 29ab490, and the earlier ones on inputs that 29ab490 leaves unchanged.
-It did not reach a verdict in the session: the detailed route was still in its late iterations, with 66 violations left, when the results below were committed, so finish, the GDS and the sign-off command had not run.
+It did not reach a verdict. The detailed route had 66 violations after iteration 35 and had stayed between 66 and 74 since iteration 28, so it was stopped during iteration 36, 3 h 14 min after it started, when it could no longer finish with time for the sign-off command in the same session. Finish, the GDS and the sign-off command did not run.
 
 Stages
 ------
@@ -37,8 +37,8 @@ Stages
      - about 10 min
      - overflow 0; 5,171 diodes; 104 hold buffers; WNS +0.378 ns before repair and +0.906 ns after, hold +0.030 ns at the fast corner; design area 2,924,161 um2
    * - route, detailed part
-     - over 3 h, not finished
-     - 66 violations after iteration 35
+     - 3 h 14 min, stopped
+     - 66 violations after iteration 35, stopped during iteration 36
 
 .. image:: release_place.png
    :alt: Placed layout of the release run: DP west of the keep-out, macros in two rows

@@ -5,4 +5,4 @@ place_second,7a77bb5,place,1.238,0.000,0.060,0,not run,see report,44.96,87988
 backend_bringup,earlier placement in a scratch folder (back end scripts under development),detailed route iteration 2 (stopped),-0.578,-1.931,0.019,0,47013 router violations after iteration 1,2917072 (design area with taps and macros),44 (whole core),95247
 backend_first,committed RTL and front end with the back end scripts of the working tree,detailed route (running),0.289,0.000,0.030,0,19087 router violations after iteration 3,2919540 (design area with taps and macros),44 (whole core),95734
 route_layers,global route alone on the first placement (scratch),global route,n/a,n/a,n/a,123 to 363 (heavier reductions),not run,n/a,n/a,n/a
-release_first,29ab490 (stages up to global placement on da4a9f4 with the same inputs),detailed route iteration 35 (not finished),0.906,0.000,0.030,0,66 router violations after iteration 35,2924161 (design area with taps and macros at global route),44.08 placed (floorplan check),95794 (without taps; 5171 diodes)
+release_first,29ab490 (stages up to global placement on da4a9f4 with the same inputs),detailed route iteration 36 (stopped),0.906,0.000,0.030,0,66 router violations after iteration 35,2924161 (design area with taps and macros at global route),44.08 placed (floorplan check),95794 (without taps; 5171 diodes)

@@ -9,7 +9,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 **State: not signed off.** RTL freeze is declared at commit 6b92256 (specification, RTL freeze).
 The first whole `make signoff` from a clean checkout (runs/release_first.rst, commit 29ab490) ran through scan stitching, the clock trees and global routing with repair, with timing met at every step.
-Its detailed route still had 66 violations after iteration 35, more than three hours in, when the figures below were committed, so there is no final database, GDS or sign-off verdict yet.
+Its detailed route still had 66 violations after iteration 35 and was stopped during iteration 36, 3 h 14 min in, so there is no final database, GDS or sign-off verdict yet.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Figures are from the run named, on the commit given. Figures before the detailed
 | Monitor keep-out | about 4 % of the outline, a third in from the west | 529.9 x 530.4 um, 4.00 %, no cells or met1-met3 shapes | floorplan check, 29ab490 |
 | Cells | about 37,000 (estimate) | 89,860 after synthesis; 95,794 standard cells without taps at global route, 5,171 of them diodes | runs/release_first.rst, runs/lane_count.rst |
 | Global route overflow, met1-met4 | none | 0 | runs/release_first.rst, 29ab490 |
-| Detailed route, met1-met4 | no violation | 66 after iteration 35, not finished | runs/release_first.rst, 29ab490 |
+| Detailed route, met1-met4 | no violation | 66 after iteration 35, stopped | runs/release_first.rst, 29ab490 |
 | Maximum transition | 1.5 ns (1.0 ns at the production ECO) | one net (10 pins) at 1.57 ns at global route after repair | runs/release_first.rst, 29ab490 |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | `make ci`, a326be6 |
 | Mutants | 85 % of 30, 70 % of 20 control | 96.7 %, 80 % (29 of 30, 16 of 20) | `make ci`, a326be6 |
