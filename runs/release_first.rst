@@ -104,7 +104,17 @@ The 66 left after iteration 35 are met1 spacing (55), met1 shorts (10) and one m
     Metal Spacing       55      0
     Short               10      1
 
-The router writes its marker report only at the end, so their places were not known when this was written.
+The router writes its marker report only at the end, so the stopped run left none.
+To see where the violations start, the detailed route was run again from the new ``5_1_grt.odb`` checkpoint of the same database (six threads, stopped after iteration 1 with ``-droute_end_iter 1``).
+Iteration 0 gave exactly the release run's 62,156 violations, and the marker report after iteration 1 holds 19,482 markers::
+
+    ('Short', 'met1') 9040
+    ('Metal Spacing', 'met1') 7536
+    ('Metal Spacing', 'met2') 1574
+    ('Short', 'met2') 896
+
+Counted in 500 um squares of the die, 14,929 of them (77 %) lie west of x = 1,000 um and north of y = 500 um, which is the packed DP region in the picture above and about a fifth of the die.
+The densest 100 um squares (up to 404 markers) are at x 700 to 900 um and y 1,000 to 1,300 um, the same area where heavier global-route reductions overflowed (runs/route_layers.rst).
 
 Diagnosis and next fix
 ----------------------
@@ -112,7 +122,7 @@ Diagnosis and next fix
 The route is the schedule's bottleneck: over three hours to reach a few dozen stubborn violations, with no checkpoint between global and detailed routing.
 The flow now writes ``5_1_grt.odb`` after global routing and repair (``route_global``), so that the detailed route can be run, changed and repeated alone.
 The next run should read the router's marker report, find the cells around the remaining violations, and mend them by a scripted repair of those nets on the routed database (rip up, reroute) instead of waiting for the router's last iterations.
-The DP's local density is the likely cause of the long tail: cell padding or a lower density for the DP region alone are the candidates, to be judged at global route by the router's first iterations.
+The markers put the long tail in the DP's packed region. The DP sits packed in the north of its region while the south-west stays empty, so the next placement should pad the DP's cells (global and detailed placement), which spreads them into that space without changing the cell area, and be judged by the router's first iterations from the global-route checkpoint before a full detailed route is started.
 
 Not run
 -------
