@@ -22,7 +22,7 @@ Review of the plan
      - ``C[r-L]`` entered the lanes through the window select, so row ``r``'s length-1 candidate waited for every lane stage of row ``r - 1``; six lanes could not reach 1,088 cycles a column.
      - serious
      - ``stx_dp_best`` keeps the last 24 best costs and selects ``C[r-L]`` at the add stage; the loop is two cycles at every lane count (specification, Schedule of a column).
-     - bench run ``workload``: 1,536 cycles a column (passed)
+     - bench run ``workload``: 2,048 cycles a column at three lanes (passed)
    * - DR2 The object table word could not hold a group's sums
      - First and last column, rows, an 11-bit count and full sums need 89 bits against 64.
      - serious

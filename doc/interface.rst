@@ -101,7 +101,7 @@ A column is 256 beats, from row 0 (the first beat) to row 255, and ``tlast`` mar
 A frame is 384 columns, numbered 0 to 383, and its first beat has ``tuser[0]`` set.
 ``tuser[1]`` is sampled from the first beat of the frame and ignored on the others.
 
-The block takes beats at the rate of its DP, one row every ``ceil(24 / LANES)`` cycles, and holds ``s_axis_tready`` low in between.
+The block takes beats at the rate of its DP, one row every ``ceil(24 / LANES)`` cycles (8 at the built three lanes), and holds ``s_axis_tready`` low in between.
 ``s_axis_tready`` never depends combinationally on ``s_axis_tvalid``.
 
 Framing rules, in the order that they are applied to each beat:
@@ -331,7 +331,7 @@ Registers
    * - 0x030
      - ID
      - RO
-     - 0x5354_0000 + LANES
+     - 0x5354_0003 (0x5354_0000 + LANES)
      -
    * - 0x400 to 0x7FC
      - PROFILE[0..255]

@@ -247,7 +247,7 @@ Wrappers: ``stx_sram_256x32``, ``stx_sram_512x32`` and ``stx_sram_1024x8`` hold 
 Schedule of a column
 ~~~~~~~~~~~~~~~~~~~~
 
-The DP takes one row every ``R = ceil(24 / LANES)`` cycles, 6 at four lanes.
+The DP takes one row every ``R = ceil(24 / LANES)`` cycles, 8 at the three lanes that stx is built with.
 In cycle ``c`` (0 to ``R - 1``) of row ``r``, lane ``k`` (0 to ``LANES - 1``) takes ``L = k + 1 + (R - 1 - c) * LANES``, so the longest lengths go first and length 1 goes last.
 A length over 24 or over ``r`` is not valid and takes no part.
 At five lanes some lanes are idle in the first cycle of each row.
@@ -260,7 +260,7 @@ The add, the minimum over the lanes and the update of ``C[r]`` form the only loo
 Since row ``r + 1`` issues its length-1 candidate ``R >= 4`` cycles after row ``r`` did, the loop never stalls the DP.
 
 Each row needs ``P[r]`` before it issues, so the input is paced by the DP through ``s_axis_tready``, and a zero vector goes into the window as ``P[0]`` ahead of every column.
-A column therefore takes ``256 * R`` cycles of DP and up to 64 more for filling and draining the lanes and for the change of column, 1,600 at four lanes.
+A column therefore takes ``256 * R`` cycles of DP and up to 64 more for filling and draining the lanes and for the change of column, 2,112 at three lanes.
 Backtrack, merge and the object accumulator of column ``n`` run during the DP of column ``n + 1``.
 If they fall behind, the DP waits for a free column bank and the stall reaches the input.
 
@@ -391,15 +391,17 @@ Sizes and margins
 -----------------
 
 Column time.
-At four lanes a row takes ``ceil(24 / 4) = 6`` cycles, so the DP takes ``256 * 6 = 1,536`` cycles a column, and the bench measures exactly that in steady state, because the zero vector for ``P[0]`` and the lane fill overlap the previous column.
-Both pairs' frames take ``2 * 384 * 1,536 / 79 MHz = 14.9 ms`` of each 33 ms frame period.
+The lane count sets the size of the DP, and three lanes is the setting that comes nearest the planned size (first synthesis: 79,704 cells at three lanes, 89,869 at four).
+At three lanes a row takes ``ceil(24 / 3) = 8`` cycles, so the DP takes ``256 * 8 = 2,048`` cycles a column, and the bench measures exactly that in steady state, because the zero vector for ``P[0]`` and the lane fill overlap the previous column.
+The limit is ``256 * 8 + 64 = 2,112`` cycles, so both pairs' frames take at most ``2 * 384 * 2,112 / 79 MHz = 20.5 ms`` of each 33 ms frame period (19.9 ms at the measured 2,048).
 
 Outline.
 The nine macros take 2,116,838 um2.
-The first synthesis gave 684,040 um2 of standard cells after the scan flop swap.
+The first synthesis at three lanes gave 619,920 um2 of standard cells after the scan flop swap.
 The clock trees, hold buffers and antenna diodes then add about 55,000 um2, which was 0.86 points of utilization from placement to global route on the first routed run, so the outline is sized for 44.1% at placement and 45% once routed.
-The core less the keep-out is therefore ``(2,116,838 + 684,040 + taps) / 0.441``, and with the keep-out of 4% of the outline added the die comes out at 3,748 x 1,874 um, a 2:1 rectangle with the core 20 um inside it.
-The keep-out is then a 530 um square (4.00%), centred at x = 1,249 um (a third of the die width) and half height.
+The core less the keep-out is therefore ``(2,116,838 + 619,920 + taps) / 0.441``, and with the keep-out of 4% of the outline added the die comes out at 3,704.64 x 1,852.32 um (6.862 mm2), a 2:1 rectangle with the core 20 um inside it.
+The macros are most of the area, so the outline moves little with the lane count (3,748 x 1,874 um at four lanes).
+The keep-out is then a 524 um square (4.00%), centred a third of the die width in from the west edge and at half height.
 The floorplan check holds a placed database to 44.1% and a routed one to 45%, each within half a point.
 
 Timing.

@@ -681,7 +681,7 @@ class Stx:
     def counts(self):
         return self.discard_count, self.frame_count, self.ungrouped_count
 
-    def read(self, address, lanes=4):
+    def read(self, address, lanes=3):
         """Register value once the block is idle. STATUS and IRQ_STATUS depend on timing and are not modelled."""
         if PROFILE_BASE <= address < PROFILE_BASE + 4 * ROWS:
             return self.profile[(address - PROFILE_BASE) >> 2]

@@ -4,7 +4,7 @@
 // two clocks are ordinary synchronous paths, and only the reset state of each
 // domain crosses through a two-flop synchronizer.
 module stx #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -7,7 +7,7 @@
 module stx_axis_in
   import stx_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        reset,

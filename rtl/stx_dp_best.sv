@@ -7,7 +7,7 @@
 module stx_dp_best
   import stx_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -7,7 +7,7 @@
 // and while the core is in reset we refuse it here with SLVERR. IRQ_STATUS
 // collects the core's event levels, each of which is seen at one clk_ctrl edge.
 module stx_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        reset,

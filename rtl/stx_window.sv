@@ -5,7 +5,7 @@
 module stx_window
   import stx_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -5,7 +5,7 @@ module stx_tb;
 
   import stx_pkg::*;
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Case file sizes
   localparam int STIM_SIZE = 400000;
