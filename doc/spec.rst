@@ -416,5 +416,5 @@ Every endpoint that the base flow leaves with less than 20 ps of hold slack abov
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 6b92256, which every layout run so far has used.
+The RTL in ``rtl/`` is frozen at commit 2e27f0d, which sets three lanes. The four-lane RTL before it was frozen at 6b92256.
 A later change to it needs a reason from a sign-off report, a review or a failing test, given in its commit message.

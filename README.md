@@ -7,7 +7,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 ![Routed layout of the whole make signoff run of f3c5b84: DP filling the west region above the south macro row, keep-out in green](runs/release_fourth.png)
 
-**State: not signed off.** RTL freeze is declared at commit 6b92256 (specification, RTL freeze).
+**State: not signed off.** RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
 Three whole `make signoff` runs have reached the sign-off command's verdict, all **SIGNOFF FAIL**: a05e54d from a clean checkout (runs/release_second.rst), then da1a308 (runs/release_third.rst) and f3c5b84 (runs/release_fourth.rst), whose stages up to global placement were copied from the first as their inputs are the same.
 The flow of main is f3c5b84's (reverted in 3655d16 and reinstated in ef8dc7d).
 In its run, setup (+0.095 ns) and functional hold are met at every corner, the route has no violation, and grid, IR drop, DRC, LVS and the port-register skew pass.
