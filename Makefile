@@ -23,10 +23,10 @@ SYNTH_HASH := $(call digest,$(KIT_HASH) $(STX_FILES),$(STX_FILES) flow/synth.tcl
 SETUP_FILES = flow/setup.tcl constraints/func.sdc constraints/common.tcl
 FLOORPLAN_HASH := $(call digest,$(SYNTH_HASH),flow/floorplan.tcl $(SETUP_FILES))
 PDN_HASH := $(call digest,$(FLOORPLAN_HASH),flow/pdn.tcl)
-GLOBAL_HASH := $(call digest,$(PDN_HASH),flow/global_place.tcl)
-PLACE_HASH := $(call digest,$(GLOBAL_HASH),flow/place.tcl flow/rc.tcl)
+GLOBAL_HASH := $(call digest,$(PDN_HASH),flow/global_place.tcl flow/rc.tcl)
+PLACE_HASH := $(call digest,$(GLOBAL_HASH),flow/place.tcl)
 SCAN_HASH := $(call digest,$(PLACE_HASH),flow/scan.tcl)
-CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl)
+CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl flow/shift_timing.tcl)
 ROUTE_GLOBAL_HASH := $(call digest,$(CTS_HASH),flow/route_global.tcl)
 ROUTE_HASH := $(call digest,$(ROUTE_GLOBAL_HASH),flow/route.tcl)
 FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/def2gds.py)
@@ -88,17 +88,19 @@ $(STAMPS)/place-$(PLACE_HASH): | $(STAMPS)/global_place-$(GLOBAL_HASH)
 $(STAMPS)/scan-$(SCAN_HASH): | $(STAMPS)/place-$(PLACE_HASH)
 	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
 
+# Each mode is timed in a session of its own: the functional repair runs in the stage's script,
+# and the shift-mode hold repair after it.
 $(STAMPS)/cts-$(CTS_HASH): | $(STAMPS)/scan-$(SCAN_HASH)
-	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts,{ $(OPENROAD) flow/cts.tcl && SHIFT_DB=4_cts.odb SHIFT_STAGE=cts SHIFT_REPAIR=1 $(OPENROAD) flow/shift_timing.tcl; })
 
 $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH): | $(STAMPS)/cts-$(CTS_HASH)
-	$(call stage,route_global,$(OPENROAD) flow/route_global.tcl)
+	$(call stage,route_global,{ $(OPENROAD) flow/route_global.tcl && SHIFT_DB=5_1_grt.odb SHIFT_STAGE=route_global $(OPENROAD) flow/shift_timing.tcl; })
 
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH)
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
 $(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
-	$(call stage,finish,$(OPENROAD) flow/finish.tcl)
+	$(call stage,finish,{ $(OPENROAD) flow/finish.tcl && SHIFT_DB=final.odb SHIFT_STAGE=final SHIFT_SPEF=1 $(OPENROAD) flow/shift_timing.tcl; })
 
 $(STAMPS)/scan_sim-$(SCAN_SIM_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
 	$(call stage,scan_sim,python3 tests/scan/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_sim)
@@ -135,8 +137,12 @@ early: place
 	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb
 
 # Continuous integration
-# CI runs the flow through detailed placement, because global placement alone leaves cells
-# over the keep-out edge that only legalization moves out.
+# CI's flow ends at global placement. A legalized copy of it is held to the floorplan and scan
+# targets, judged by the early sign-off and stitched for the scan shift simulation; the later
+# stages run in make signoff.
+LEGAL_HASH := $(call digest,$(GLOBAL_HASH),flow/legalize.tcl)
+CI_SCAN_HASH := $(call digest,$(LEGAL_HASH),flow/scan.tcl flow/netlist.tcl tests/scan/scan_shift.py)
+
 ci: ci_cases xcheck ci_function ci_flow ci_scan
 
 ci_cases:
@@ -147,13 +153,20 @@ ci_cases:
 ci_function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
-ci_flow: check_floorplan
-	signoff run signoff/stx.toml --early $(BUILD)/4_place.odb --out $(BUILD)/signoff_early
+$(STAMPS)/legalize-$(LEGAL_HASH): | $(STAMPS)/global_place-$(GLOBAL_HASH)
+	$(call stage,legalize,$(OPENROAD) flow/legalize.tcl)
 
-# The scan shift simulation on the stitched netlist, ahead of the clock trees
-ci_scan: scan
-	NETLIST_DB=$(BUILD)/4_scan.odb NETLIST=$(BUILD)/4_scan.v $(OPENROAD) flow/netlist.tcl > $(LOGS)/netlist.log 2>&1
-	python3 tests/scan/scan_shift.py --netlist $(BUILD)/4_scan.v --work $(BUILD)/scan_sim_stitched
+ci_flow: $(STAMPS)/legalize-$(LEGAL_HASH)
+	CHECK_DB=$(BUILD)/4_1_legal.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep -vE '^(\[|OpenROAD|Features|This program|Components)' | tee $(BUILD)/reports/check_legal.txt
+	signoff run signoff/stx.toml --early $(BUILD)/4_1_legal.odb --out $(BUILD)/signoff_early
+
+# The scan shift simulation on the chains stitched into the legalized global placement
+$(STAMPS)/ci_scan-$(CI_SCAN_HASH): | $(STAMPS)/legalize-$(LEGAL_HASH)
+	$(call stage,ci_scan,{ SCAN_INPUT=4_1_legal.odb SCAN_OUTPUT=4_1_scan.odb $(OPENROAD) flow/scan.tcl && \
+	  NETLIST_DB=$(BUILD)/4_1_scan.odb NETLIST=$(BUILD)/4_1_scan.v $(OPENROAD) flow/netlist.tcl && \
+	  python3 tests/scan/scan_shift.py --netlist $(BUILD)/4_1_scan.v --work $(BUILD)/scan_sim_stitched; })
+
+ci_scan: $(STAMPS)/ci_scan-$(CI_SCAN_HASH)
 
 clean:
 	rm -rf $(BUILD)

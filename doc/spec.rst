@@ -410,8 +410,12 @@ Paths between the clocks carry another 150 ps of pin skew at setup and hold.
 A read of any macro has half a cycle, about 6 ns less the macro's 10%-derated clock-to-output, from the falling edge to its capture register, which is why each capture register sits in the wrapper next to the macro.
 
 Production ECO.
-3% of the instances is about 2,870 at the present size (95,794 standard cells without taps at global route), and the hold buffers that the ECO adds must stay under 8% of the cell area, about 54,000 um2.
-Every endpoint that the base flow leaves with less than 20 ps of hold slack above its 40 ps uncertainty needs work at 60 ps, so the base flow repairs hold with a margin of about 30 ps.
+The production stepping raises the hold uncertainty from 40 to 60 ps and lowers the maximum transition on core nets from 1.5 to 1.0 ns.
+Its ECO may change at most 3% of the instances, counted as the standard cells that it adds, removes, resizes or moves, over the standard cells of the base database without taps and filler (about 85,000 at three lanes, so about 2,500).
+The base flow leaves it little to do.
+Slew and capacitance are repaired to 45% below the 1.5 ns limit, which is 0.825 ns, because the routed wires read up to 20% slower than the global-route estimate: with a margin of 35% (0.975 ns) the four-lane run still had 92 nets, with 3,908 pins, between 1.0 and 1.2 ns after extraction.
+Hold is repaired with 30 ps above the base uncertainty in both modes, 10 ps more than the stepping adds, so only endpoints that routing moves by more than 10 ps need a buffer.
+The flow's estimate after finish counts one instance for each endpoint with less than 20 ps of hold slack and one for each net with a pin over 1.0 ns, and the hold buffers that the ECO adds must keep all hold buffers under 8% of the cell area.
 
 RTL freeze
 ----------

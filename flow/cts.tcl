@@ -27,11 +27,82 @@ foreach inst [$block getInsts] {
   lappend sram_clocks $iterm
 }
 
+# Root buffers
+# Each clock pin drives one clkbuf_16 placed beside it and fixed there, so the port net is a short
+# stub. The tree builder then starts from the buffer's output. In the first routed runs the tree's
+# own root sat at the centre of the sinks, and the clk_core pin drove 0.46 pF across half the die,
+# a 1.98 ns edge that cost 1.5 ns of insertion delay.
+set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set dbu [$block getDbUnitsPerMicron]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set core [$block getCoreArea]
+
+# A free site for a new cell near x y, searched row by row outwards.
+proc free_site {x y width} {
+  global block site_dbu row_dbu core dbu
+  set reach [expr {150 * $dbu}]
+  set near {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set column [expr {($x - [$core xMin]) / $site_dbu}]
+  set row [expr {($y - [$core yMin]) / $row_dbu}]
+  foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    foreach sites {0 10 -10 20 -20 30 -30 40 -40 60 -60 80 -80 100 -100} {
+      set left [expr {[$core xMin] + ($column + $sites) * $site_dbu}]
+      set bottom [expr {[$core yMin] + ($row + $rows) * $row_dbu}]
+      set right [expr {$left + $width}]
+      set top [expr {$bottom + $row_dbu}]
+      if {$left < [$core xMin] || $right > [$core xMax] || $bottom < [$core yMin] || $top > [$core yMax]} continue
+      set taken 0
+      foreach other $near {
+        lassign $other other_left other_bottom other_right other_top
+        if {$other_left < $right && $other_right > $left && $other_bottom < $top && $other_top > $bottom} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} {
+        return [list $left $bottom]
+      }
+    }
+  }
+  error "no free site near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+}
+
+set roots {}
+foreach clock {clk_core clk_ctrl} {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 20 * $site_dbu)}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $row_dbu)}]
+  lassign [free_site $x $y [$root_master getWidth]] left bottom
+  insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name ${clock}_root -net_name ${clock}_root \
+    -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+  set port_loads [[[$block findBTerm $clock] getNet] getITerms]
+  if {[llength $port_loads] != 1} {
+    error "$clock drives [llength $port_loads] pins after its root buffer"
+  }
+  set root [[lindex $port_loads 0] getInst]
+  $root setPlacementStatus FIRM
+  # The builder takes a clock buffer that timing repair inserted for the top of an existing tree and
+  # then skips the net (CTS-0105). This one belongs to the floorplan's clock structure.
+  $root setSourceType NETLIST
+  lappend roots $root
+  puts [format "%s root buffer at %.2f %.2f um" $clock [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+}
+
 # Clock trees
 # Non-default rules are left off, because repair_timing then stops with ODB-0445.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none
+foreach root $roots {
+  $root setPlacementStatus FIRM
+}
 
 # The nearest leaf buffer of clk_core that no clock gate sits above.
 proc ungated_leaf {net} {
@@ -64,6 +135,12 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
+
+# SRAM clock buffers
+# Each SRAM gets a leaf buffer of its own beside its clk0 pin, fed from the same net as the nearest
+# ungated leaf, so it is clocked with the flops of that leaf. Hung on the leaf itself, a macro up to
+# 570 um away slowed the edge at the leaf's own flops.
+set sram_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best {}
@@ -75,8 +152,87 @@ foreach iterm $sram_clocks {
     }
   }
   set leaf [lindex $best 1]
-  $iterm connect [[$leaf findITerm X] getNet]
-  puts [format "%s/clk0 on %s, %.0f um away" [[$iterm getInst] getName] [$leaf getName] [expr {[lindex $best 0] / 1000.0}]]
+  set macro [$iterm getInst]
+  set name [string map {. _ \\ "" [ _ ] _} [$macro getName]]_clock
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lassign [free_site $pin_x $pin_y [$sram_master getWidth]] left bottom
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/clk0 on %s, beside %s, %.0f um away" [$macro getName] $name [$leaf getName] [expr {[lindex $best 0] / 1000.0}]]
+}
+
+# Leaf splitting
+# The builder sizes its leaf clusters by the buffer's capacitance and leaves a few of them hundreds
+# of microns across (622 um in the whole run of f3c5b84), whose far clock pins then miss the clock
+# pin slew limit. Clusters of a fixed size or diameter did worse on this design: 671 and 8,624
+# pins over at the slow corner against 590 left to the builder. Each leaf with a pin over the limit
+# is therefore split in two along its longer side, the far half going to a copy of its buffer
+# that hangs on the same parent net, so both halves keep the leaf's level in the tree.
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set slow_leaves {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set slow_leaves [$net getId] $net
+    }
+  }
+  puts "leaf splitting, round $round: [dict size $slow_leaves] leaf nets with a clock pin over $clock_pin_slew_limit ns"
+  if {[dict size $slow_leaves] == 0} break
+  dict for {id net} $slow_leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    set master [$leaf getMaster]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set low [lrange $sinks 0 [expr {$half - 1}]]
+    set high [lrange $sinks $half end]
+    # The half farther from the buffer moves.
+    set low_end [lindex $low 0 $axis]
+    set high_end [lindex $high end $axis]
+    set leaf_position [expr {$axis == 0 ? $leaf_x : $leaf_y}]
+    set far [expr {abs($leaf_position - $low_end) > abs($high_end - $leaf_position) ? $low : $high}]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      incr sum_x [lindex $sink 0]
+      incr sum_y [lindex $sink 1]
+    }
+    set name [$leaf getName]_split$round
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach sink $far {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [free_site [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] [$master getWidth]] left bottom
+    $copy setLocation $left $bottom
+    $copy setPlacementStatus PLACED
+  }
+  global_connect
+  estimate_parasitics -placement
 }
 
 # clk_ctrl latency
@@ -122,6 +278,7 @@ proc clock_report {file} {
 }
 clock_report $reports/cts_clocks.txt
 puts [exec cat $reports/cts_clocks.txt]
+clock_pin_slews $reports/cts_clock_slew.txt
 
 proc timing_report {file} {
   report_checks -corner slow -path_delay max -group_path_count 5 -digits 3 > $file

@@ -65,10 +65,12 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -violators >> $summary
 report_design_area >> $summary
 puts [exec cat $summary]
+clock_pin_slews $reports/final_clock_slew.txt
 
 # Production stepping
 # Its change raises the hold uncertainty by 20 ps and lowers the slew limit to 1.0 ns. We count
-# what an ECO would touch: endpoints with less than 20 ps of hold slack and pins over 1.0 ns.
+# the instances that an ECO would change: one buffer for each endpoint with less than 20 ps of
+# hold slack, and the driver of each net that has a pin over 1.0 ns, which is resized or buffered.
 set block [ord::get_db_block]
 proc endpoints_below {corner limit} {
   set found {}
@@ -89,11 +91,23 @@ set_clock_uncertainty -hold 0.21 -from clk_core -to clk_ctrl
 set_clock_uncertainty -hold 0.21 -from clk_ctrl -to clk_core
 set_max_transition 1.0 [current_design]
 set slew_pins 0
+set slew_drivers {}
 utl::redirectStringBegin
 report_check_types -max_slew -violators -digits 3
 foreach line [split [utl::redirectStringEnd] \n] {
-  if {[regexp {^\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line]} {
+  if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
     incr slew_pins
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      dict set slew_drivers "port $name" 1
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      dict set slew_drivers "port net [get_full_name [get_nets -of_objects $pin]]" 1
+    } else {
+      dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
   }
 }
 
@@ -116,8 +130,10 @@ set file [open $reports/eco_estimate.txt w]
 puts $file [format "standard cells (no taps or fill)          %d" $instances]
 puts $file [format "endpoints with hold slack below 20 ps     %d" [dict size $hold_pins]]
 puts $file [format "pins over 1.0 ns slew                     %d" $slew_pins]
-puts $file [format "ECO touch count                           %d (%.2f %% of cells, limit 3 %%)" \
-  [expr {[dict size $hold_pins] + $slew_pins}] [expr {100.0 * ([dict size $hold_pins] + $slew_pins) / $instances}]]
+puts $file [format "their drivers                             %d" [dict size $slew_drivers]]
+set touched [expr {[dict size $hold_pins] + [dict size $slew_drivers]}]
+puts $file [format "instances an ECO would change             %d (%.2f %% of cells, limit 3 %%)" \
+  $touched [expr {100.0 * $touched / $instances}]]
 puts $file [format "hold buffers                              %d, %.0f um2, %.2f %% of cell area (limit 8 %%)" \
   $hold_buffers $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 close $file

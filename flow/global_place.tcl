@@ -4,8 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/3_pdn.odb
 read_constraints
 
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 # conb_1 beside some cells breaks npc.2 in the GDS.

@@ -48,7 +48,8 @@ foreach buffer $kept {
 
 # Repair
 estimate_parasitics -placement
-repair_design -slew_margin 35 -cap_margin 20
+# The same slew margin as at global route, for the production stepping's 1.0 ns.
+repair_design -slew_margin 45 -cap_margin 20
 
 # Keep-out edges
 # The keep-out's routing obstructions on met1 to met3 end on its west and east edges, and a cell
@@ -62,9 +63,13 @@ foreach blockage [$block getBlockages] {
     set keepout $box
   }
 }
+# The site next to each edge stays outside the strips, because the tap cells at the rows' ends sit
+# there, and a blockage over a fixed cell fails the placement check (DPL-0004). No logic cell is
+# one site wide, so the strips still keep every logic cell three sites off.
 set margin [expr {round(3 * $site_width * $dbu)}]
-odb::dbBlockage_create $block [expr {[$keepout xMin] - $margin}] [$keepout yMin] [$keepout xMin] [$keepout yMax]
-odb::dbBlockage_create $block [$keepout xMax] [$keepout yMin] [expr {[$keepout xMax] + $margin}] [$keepout yMax]
+set tap_site [expr {round($site_width * $dbu)}]
+odb::dbBlockage_create $block [expr {[$keepout xMin] - $margin}] [$keepout yMin] [expr {[$keepout xMin] - $tap_site}] [$keepout yMax]
+odb::dbBlockage_create $block [expr {[$keepout xMax] + $tap_site}] [$keepout yMin] [expr {[$keepout xMax] + $margin}] [$keepout yMax]
 
 # Detailed placement
 # Global placement can leave cells over a macro, whose nearest legal sites may then lie beyond

@@ -1,4 +1,4 @@
-# Wire parasitics of the estimates, from detailed placement to global routing
+# Wire parasitics of the estimates, from global placement to global routing
 # The technology LEF's values (CPERSQDIST and EDGECAPACITANCE) gave 2.0 to 2.5 times less wire
 # capacitance at global route than extraction with the max rules gave on the routed wires of the
 # same database (the whole run of a05e54d: the four buffered nets of its worst path and the
@@ -6,7 +6,6 @@
 # after extraction, with 2,538 pins over the slew limit. The capacitance is therefore the LEF's
 # scaled by 2.3 at the slow corner and by 1.9 at the fast one, whose min rules gave about 0.82
 # times the max rules' capacitance on the same routes. Resistance stays at the LEF's.
-# Global placement keeps the LEF's values.
 # Units are the Liberty's: kohm and pF per um.
 set rc_layers {
   met1 0.893e-3 84.7e-6

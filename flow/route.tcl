@@ -12,7 +12,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # stalled for eight iterations (runs/release_first.rst). What is left is reported in route_drc.rpt
 # and judged by the sign-off DRC.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
-check_antennas -report_file $reports/route_antenna.txt
+
+# Antennas on the routed wires
+# The check at global route judges the guides, which stop short of the long met4 runs that the
+# router lays over the SRAMs. The whole run of f3c5b84 passed it there and then had 46 nets over
+# the ratio on the routed wires, most of them SRAM inputs, which carry only the small gate area of
+# the run-time LEF. Diodes are therefore added on the routed wires too, each round followed by an
+# incremental route of the nets that changed.
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/route_antenna_$antenna_rounds.txt] > 0 && $antenna_rounds < 4} {
+  # On routed wires the repair takes one iteration a round (GRT-0121).
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
+  incr antenna_rounds
+}
+set antenna_nets [check_antennas -report_file $reports/route_antenna.txt]
+puts "antenna repair on the routed wires: $antenna_rounds rounds, $antenna_nets nets left"
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -43,18 +43,22 @@ proc legalize {} {
 
 estimate_parasitics -global_routing
 timing_summary "global route" $reports/global_route_timing_before.txt
-repair_design -slew_margin 35 -cap_margin 20
+# The production stepping's limit of 1.0 ns is met here with room for the extraction, so that its
+# ECO changes few cells. A margin of 35 % (0.975 ns) left 92 nets with 3,908 pins between 1.0 and
+# 1.2 ns after extraction in the whole run of f3c5b84, most of them buf_16 repair buffers driving
+# over 100 loads. A margin of 45 % aims at 0.825 ns.
+set slew_margin 45
+repair_design -slew_margin $slew_margin -cap_margin 20
 legalize
 
 # Antennas
 # The margin leaves room for the detailed routes, which come out longer than the global ones.
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
 # The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
-# The slew margin of 35% stays under the production stepping's 1.0 ns.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 global_connect
 estimate_parasitics -global_routing
-repair_design -slew_margin 35 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 # scan_en is left free, so the shift paths from each Q to the next SCD keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100
@@ -66,7 +70,7 @@ global_connect
 # The second round of diodes left one net at 1.57 ns against the 1.5 ns limit (backtrack, nine
 # diodes) and one pin over its capacitance limit, so slew and capacitance are repaired once more.
 estimate_parasitics -global_routing
-repair_design -slew_margin 35 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin 20
 legalize
 check_antennas -report_file $reports/route_antenna_global.txt
 global_connect

@@ -1,7 +1,10 @@
 # Scan chain stitching, tie-offs and scan_en buffering of stx
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/4_place.odb
+# CI stitches the legalized global placement instead of the repaired placement.
+set scan_input [expr {[info exists ::env(SCAN_INPUT)] ? $::env(SCAN_INPUT) : "4_place.odb"}]
+set scan_output [expr {[info exists ::env(SCAN_OUTPUT)] ? $::env(SCAN_OUTPUT) : "4_scan.odb"}]
+read_db $build/$scan_input
 read_constraints
 
 source [file join [file dirname [info script]] rc.tcl]
@@ -282,4 +285,4 @@ report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 3
 report_design_area
 
-write_db $build/4_scan.odb
+write_db $build/$scan_output

@@ -161,3 +161,30 @@ proc read_constraints {} {
     error "check_setup found problems with $sdc_file"
   }
 }
+
+# Clock pin slew
+# The specification's clock pin limit of 150 ps is judged at the typical corner. The flow holds
+# every register and macro clock pin to it at the slow corner, whose edges are slower.
+set clock_pin_slew_limit 0.150
+proc clock_pin_slews {file} {
+  global clock_pin_slew_limit
+  set slews {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews {
+    if {[lindex $entry 0] > $clock_pin_slew_limit} {
+      incr over
+    }
+  }
+  set report [open $file w]
+  puts $report [format "clock pins %d, over %.3f ns: %d" [llength $slews] $clock_pin_slew_limit $over]
+  foreach entry [lrange $slews 0 19] {
+    puts $report [format "%.3f %s" {*}$entry]
+  }
+  close $report
+  puts [exec head -6 $file]
+  return $over
+}
