@@ -111,8 +111,21 @@ Every case except ``workload`` ends its last frame with a short column, so no fr
      - 4,513
      - 265
 
+   * - ``arbiter``
+     - Columns in which 12 groups close every column, played after ``worst_column`` in the same run and with the same sink stall, so both the stixel and the object queues are full when the sink lets go. An arbiter that grants both in one cycle loses an object record, whatever the order.
+     - 1,598
+     - 228
+   * - ``free_slots``
+     - All 256 slots are filled, then in nine rounds a chosen set of slots is freed and exactly as many new groups are opened. The rounds empty every left and every right subtree of the free-slot tree in turn, down to single slots (slot 144 free with slot 145 in use among them). Played after ``exhaustion`` in the same run.
+     - 4,906
+     - 5,506
+
 The ``worst_column`` run holds ``m_axis_tready`` low for 8,000 cycles after the first object record of each frame, so about 255 object records queue behind the stalled sink.
+Sign-off accepts at most twelve bench runs, so a run can play a second case after the first one, from a clean core reset with ENABLE cleared: ``worst_column`` is followed by ``arbiter`` and ``exhaustion`` by ``free_slots``.
 The ``aborts`` run holds the sink low from before a one-beat aborted frame until the next frame's first column has been taken, so two trailers wait while that frame's stixels queue.
+
+At three lanes every mutant of the sign-off set is caught (30 of 30), and 16 of the 20 control mutants, with 3 proved equivalent by the tool.
+The four control survivors cannot change what the ports see, which we showed with k-induction proofs on scratch copies of the modules (not kept in the project): the state decode at ``stx_objacc.sv`` line 384 (two survivors) only reloads registers whose operands do not change before their last read, the extra ``root_slot`` updates in ``stx_merge.sv`` only happen while the value is unused or rewrite the value it holds (with the memory's ranks at most 10, as union by rank over 1,024 labels guarantees), and the stuck ``tag_valid`` stage in ``stx_backtrack.sv`` acts only during a reset, which any reset of two cycles or more clears, against the 16 cycles that the interface requires.
 
 Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
 The ``ctrl_reset`` case repeats the same register writes after the reset, so it cannot tell a core that samples its configuration at frame start from one that reads the live registers mid-frame.

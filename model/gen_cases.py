@@ -178,6 +178,9 @@ class Case:
         self.items.append(model.operation_item(code))
 
     def run(self):
+        block = model.Stx(keep_columns=True)
+
+        # The hook runs before merge takes the column, so free_slots is the state the column starts from
         def hook(frame, column, beats, result):
             stixels = result.stixels
             valid = result.costs < model.INVALID_COST
@@ -189,9 +192,14 @@ class Case:
                 segments=[(s.bottom, s.top) for s in stixels if s.kind == model.OBJECT],
                 largest_cost=int(result.costs[valid].max()),
                 total=int(result.best[ROWS]),
-                high_ground=high_ground_matters(result)))
+                high_ground=high_ground_matters(result),
+                free_slots={slot for slot, used in enumerate(block.merge.in_use) if not used}))
 
-        return model.run_case(self.writes(), self.items, keep_columns=True, column_hook=hook)
+        block.column_hook = hook
+        block.setup(self.writes())
+        for item in self.items:
+            block.operation(item)
+        return block
 
     def write(self, root, block):
         folder = root / self.name
@@ -470,6 +478,92 @@ def check_exhaustion(check, case, block, extra):
     check(name, block.ungrouped_count == 8 * ROWS, f"UNGROUPED_COUNT {block.ungrouped_count}")
 
 
+# Free-slot rounds
+# Column 0 fills all 256 slots with one-cell groups, the top row taking slot 0, so row r holds slot 255 - r.
+# In each round one column leaves the rows of a slot set ungrouped, which closes their groups and frees
+# exactly those slots, and the next column takes them back as new groups. The odd slots hide every right
+# subtree of the free-slot tree whose left sibling is full. The multiples of 2^(k+1) hide every left
+# subtree of 2^k slots whose right sibling is full, which needs one round for each k.
+FREE_ROUNDS = [frozenset(range(1, model.SLOTS, 2))] + [
+    frozenset(range(0, model.SLOTS, 2 << level)) for level in range(8)]
+
+
+def free_slots_depth(column, row):
+    rounds = sum(1 for index, slots in enumerate(FREE_ROUNDS)
+                 if column >= 2 * index + 1 and model.SLOTS - 1 - row in slots)
+    return 200 + (row * 29) % 3000 + 120 * (rounds % 2)
+
+
+def build_free_slots():
+    config = replace(worst_config(), depth_tol=16)
+    case = Case("free_slots", config, far_profile())
+    scene = CellScene(4101, free_slots_depth)
+    case.frame(scene, 1 + 2 * len(FREE_ROUNDS), pair=0)
+    case.short_column(scene.column(0), 40)
+    return case, {}
+
+
+def check_free_slots(check, case, block, extra):
+    name = case.name
+    frame = block.frames[0]
+    check(name, len(block.frames) == 1 and frame.aborted, "one aborted frame")
+    check(name, all(entry["one_cell_objects"] == ROWS for entry in case.column_log),
+          "a column is not 256 one-cell object stixels")
+    for index, slots in enumerate(FREE_ROUNDS):
+        freeing, refill = case.column_log[2 * index + 1], case.column_log[2 * index + 2]
+        check(name, not freeing["free_slots"], f"round {index}: slots free before column {freeing['column']}")
+        check(name, refill["free_slots"] == slots,
+              f"round {index}: column {refill['column']} starts with the wrong free slots")
+    freed = sum(len(slots) for slots in FREE_ROUNDS)
+    statistics = frame.statistics
+    check(name, statistics.slots_exhausted == freed and statistics.labels_exhausted == 0,
+          f"exhaustion {statistics.slots_exhausted} slots, {statistics.labels_exhausted} labels")
+    check(name, statistics.new_groups == ROWS + freed, f"groups {statistics.new_groups}")
+    check(name, len(frame.object_records) == freed + ROWS, f"object records {len(frame.object_records)}")
+
+
+# Arbiter under a stalled sink
+# Twelve three-row objects a column, shifted by ten rows in odd columns so that no group outlives its
+# column. Each close sweep then sends twelve object records, more than the object queue holds, while the
+# next column brings more stixel records than the stixel queue holds.
+ARBITER_OBJECTS = 12
+
+
+def arbiter_columns(count):
+    columns = []
+    for column in range(count):
+        shift = 10 if column % 2 else 0
+        drawn = [(8 + shift + 20 * index, 10 + shift + 20 * index, 720 + 48 * index, 12 * (index % 3) - 12)
+                 for index in range(ARBITER_OBJECTS)]
+        drawn.sort(reverse=True)
+        columns.append(drawn)
+    return columns
+
+
+def build_arbiter():
+    config = model.Config(penalty_ground=64, penalty_object=64, penalty_sky=16, object_shift=12,
+                          confidence_min=16, depth_tol=16, height_tol=8, flow_tol=32)
+    case = Case("arbiter", config, far_profile())
+    columns = arbiter_columns(6)
+    scene = PatternScene(5101, columns)
+    case.frame(scene, len(columns), pair=1)
+    case.short_column(scene.column(0), 60)
+    return case, dict(columns=columns)
+
+
+def check_arbiter(check, case, block, extra):
+    name = case.name
+    frame = block.frames[0]
+    for entry in case.column_log:
+        wanted = [(bottom, top) for bottom, top, _, _ in extra["columns"][entry["column"]]]
+        check(name, entry["segments"] == wanted, f"column {entry['column']}: object stixels {entry['segments']}")
+        check(name, entry["stixels"] > 16, f"column {entry['column']}: only {entry['stixels']} stixels")
+    closes = [sum(1 for group in frame.closed_groups if group.last_column == column)
+              for column in range(frame.columns)]
+    check(name, all(count == ARBITER_OBJECTS for count in closes), f"groups closed a column {closes}")
+    check(name, frame.statistics.additions == 0, "no group may span two columns")
+
+
 UNION_DEPTH = 1600
 
 
@@ -735,6 +829,8 @@ CASES = {
     "both_resets": (lambda: build_core_reset("both_resets", model.OP_BOTH_RESETS), check_core_reset),
     "registers": (build_registers, check_registers),
     "random": (build_random, check_random),
+    "free_slots": (build_free_slots, check_free_slots),
+    "arbiter": (build_arbiter, check_arbiter),
 }
 
 

@@ -163,6 +163,7 @@ module stx_tb;
   string test_name;
   string case_dir;
   string case_name;
+  string run_cases [$];
   int unsigned seed;
   int ready_mode;
   bit input_gaps;
@@ -1795,15 +1796,21 @@ module stx_tb;
       main_random_state = 1;
     if (ready_random_state == 0)
       ready_random_state = 1;
-    case_name = test_name == "stall" ? "workload" : test_name;
+    run_cases = '{test_name == "stall" ? "workload" : test_name};
     ready_mode = READY_ALWAYS;
     input_gaps = 0;
     reset_jitter = 0;
     case (test_name)
-      "workload", "exhaustion", "registers": ready_mode = READY_ALWAYS;
-      "worst_column": begin
+      "workload", "registers", "free_slots": ready_mode = READY_ALWAYS;
+      "exhaustion": begin
+        ready_mode = READY_ALWAYS;
+        run_cases.push_back("free_slots");
+      end
+      "worst_column", "arbiter": begin
         ready_mode = READY_ALWAYS;
         stall_on_objects = 1;
+        if (test_name == "worst_column")
+          run_cases.push_back("arbiter");
       end
       "stall": ready_mode = READY_STALL;
       "aborts", "union": ready_mode = READY_RANDOM;
@@ -1817,6 +1824,7 @@ module stx_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    case_name = run_cases[0];
     load_case();
     cycle_limit = 1000000 + 12 * longint'(stim_count);
 
@@ -1838,19 +1846,34 @@ module stx_tb;
       default: ;
     endcase
 
-    // The case
-    expect_case_records();
-    @(posedge clk_ctrl);
-    run_setup(0);
-    if (test_name == "exhaustion") begin
-      write_register(ADDR_IRQ_ENABLE, {28'd0, IRQ_LABELS_EXHAUSTED | IRQ_SLOTS_EXHAUSTED});
-      check_irq(1'b0, "irq before any exhaustion");
+    // The cases of the run, each after the previous one from a clean core reset
+    foreach (run_cases[i]) begin
+      if (i > 0) begin
+        // ENABLE is cleared first, because the core refuses the next setup's profile writes while it is set
+        @(posedge clk_ctrl);
+        write_register(ADDR_CTRL, 32'd0);
+        reset_pins(RESET_CORE, CORE_RESET_CYCLES);
+        after_core_reset();
+        @(posedge clk_ctrl);
+        wait_core_idle($sformatf("before case %s", run_cases[i]));
+        case_name = run_cases[i];
+        load_case();
+        cycle_limit = core_cycle + 1000000 + 12 * longint'(stim_count);
+      end
+
+      expect_case_records();
+      @(posedge clk_ctrl);
+      run_setup(0);
+      if (case_name == "exhaustion") begin
+        write_register(ADDR_IRQ_ENABLE, {28'd0, IRQ_LABELS_EXHAUSTED | IRQ_SLOTS_EXHAUSTED});
+        check_irq(1'b0, "irq before any exhaustion");
+      end
+      @(posedge clk_core);
+      run_stimulus();
+      finish_case();
+      if (case_name == "exhaustion")
+        check_exhaustion_irq();
     end
-    @(posedge clk_core);
-    run_stimulus();
-    finish_case();
-    if (test_name == "exhaustion")
-      check_exhaustion_irq();
 
     if (test_name == "workload") begin
       if (column_intervals == 0)
