@@ -69,10 +69,29 @@ The budgets below count from the mean clock arrival at the block's port register
      - 11.4 ns
 
 Drivers are taken as sky130_fd_sc_hd__buf_4 and loads as 10 fF.
+Pins on the west and east edges are on met3, and pins on the north edge on met2.
+The AXI4-Lite pins and ``clk_ctrl`` and ``rst_ctrl_n`` stay in the west 30 % of the north edge, above the register block, and ``clk_core``, ``rst_core_n`` and the scan inputs are on the west edge with the input stream.
+Each clock pin drives one clkbuf_16 placed beside it, so the chip top sees a pin capacitance of a few femtofarads on each clock.
 
-Power and monitor
------------------
+Outline, power and monitor
+--------------------------
 
-The block's supply pins (``vccd1``, ``vssd1``) are its met5 straps.
+The die is 3,704.64 x 1,852.32 um with the core 20 um inside it, and signals use met1 to met4 only.
+The block's supply pins (``vccd1``, ``vssd1``) are its met5 straps, and its own grid runs on met1 rails, met4 and met5.
 The static IR drop budget of 3 % per rail is for the block and the chip's grid together, so the chip top must keep its own share of the drop to the rail within what the block leaves.
-The process and temperature monitor's square keep-out is inside the block, a third of the way in from the west edge at half height, and holds no cells and no met1 to met3 shapes, so the monitor and its routing can be placed there at the chip level.
+The process and temperature monitor's square keep-out is inside the block, from x = 972.90 to 1,496.84 um and y = 663.68 to 1,188.64 um (a 524 um square, 4.0 % of the outline), centred a third of the way in from the west edge at half height.
+It holds no cells and no met1 to met3 shapes, so the monitor and its routing can be placed there at the chip level, and met4 and met5 cross it.
+
+Estimates
+---------
+
+The SRAMs have only a typical Liberty view, which stands in at the slow and fast corners with a 10 % derate on their own delays.
+Every timing figure through an SRAM, the block's Liberty abstract at both corners, the power figure (each SRAM taken as 5 mW) and the static IR drop therefore rest on that model and are estimates.
+
+Two databases
+-------------
+
+Two routed databases are delivered, with the same outline, pins, macros, power grid and clock tree.
+The base database is for engineering samples and is timed with 40 ps of hold uncertainty and a 1.5 ns maximum transition.
+The production stepping's database comes from an ECO on the base, timed with 60 ps of hold uncertainty and a 1.0 ns maximum transition on every net of the block, and differs only in the buffers and cell sizes that the ECO changed (listed in its change table).
+Each database has its own GDS, netlist, SPEF at the slow and fast corners, SDC for each mode, LEF abstract and Liberty at the slow and fast corners, each corner's view written in a session of its own.
