@@ -7,7 +7,7 @@ module stx_xcheck_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 300;
   localparam int TIMEOUT_CYCLES = 200;
-  localparam logic [31:0] ID_VALUE = 32'h5354_0004;
+  localparam logic [31:0] ID_VALUE = 32'h5354_0003;
 
   logic        clk_core = 1'b0;
   logic        clk_ctrl = 1'b0;
