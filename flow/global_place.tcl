@@ -54,6 +54,8 @@ set group [odb::dbGroup_create $region west_units]
 # counted 0.76 mm2 of fixed area into the region (one of them lies wholly east of it), so the
 # placer took the region for 84 % full and raised its target density to 0.85 (GPL-0302). The DP
 # was then packed in clumps, where three quarters of the first detailed route's violations lay.
+# The placer still counts 0.47 mm2 of fixed area into the region, wherever it lies, so its target
+# density is raised to about 0.51 (GPL-0302).
 set members 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -71,75 +73,6 @@ if {$members == 0} {
 }
 puts "west region: $members instances"
 
-# Blockages as row gaps
-# Blockages outside the region are replaced by gaps in the rows while the placer runs, which the
-# top level reads the same way. The placer counts every blockage in the block as fixed area of the
-# region wherever it lies (0.47 mm2), which left the region a seventh of its filler cells and
-# spread the DP thinly over all of it instead of at the target density.
-proc floorplan_state {block} {
-  set state {}
-  foreach row [$block getRows] {
-    lappend state [list row [$row getName] {*}[$row getOrigin] [$row getOrient] [$row getSiteCount] [$row getSpacing]]
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend state [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
-  }
-  return [lsort $state]
-}
-set floorplan [floorplan_state $block]
-
-# Blockages outside the region
-set blockages {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMin] < [$keepout xMin] && [$box xMax] > [$core xMin] && [$box yMax] > $region_bottom && [$box yMin] < [$core yMax]} {
-    continue
-  }
-  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
-  odb::dbBlockage_destroy $blockage
-}
-
-# Gaps widened to whole sites
-set site_dbu [expr {round($site_width * $dbu)}]
-set cut_rows {}
-set row_pieces {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set gaps {}
-  foreach blockage $blockages {
-    lassign $blockage left bottom right top
-    if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
-      set left [expr {[$core xMin] + ($left - [$core xMin]) / $site_dbu * $site_dbu}]
-      set right [expr {[$core xMin] + ($right - [$core xMin] + $site_dbu - 1) / $site_dbu * $site_dbu}]
-      lappend gaps [list $left $right]
-    }
-  }
-  if {$gaps eq {}} continue
-  set name [$row getName]
-  set site [$row getSite]
-  lassign [$row getOrigin] x y
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  set row_end [$box xMax]
-  lappend cut_rows [list $name $site $x $y $orient HORIZONTAL [$row getSiteCount] $spacing]
-  odb::dbRow_destroy $row
-  set piece 0
-  foreach gap [lsort -integer -index 0 $gaps] {
-    lassign $gap left right
-    if {$left > $x} {
-      lappend row_pieces [odb::dbRow_create $block ${name}_[incr piece] $site $x $y $orient HORIZONTAL \
-        [expr {($left - $x) / $spacing}] $spacing]
-    }
-    set x [expr {max($x, $right)}]
-  }
-  if {$x < $row_end} {
-    lappend row_pieces [odb::dbRow_create $block ${name}_[incr piece] $site $x $y $orient HORIZONTAL \
-      [expr {($row_end - $x) / $spacing}] $spacing]
-  }
-}
-puts "west region: [llength $blockages] blockages outside it replaced by gaps in [llength $cut_rows] rows"
-
 # Global placement
 # Pins are placed once the cells have a first position, so that each edge orders its pins by them.
 global_placement -skip_io -density $place_density
@@ -148,24 +81,5 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
-
-# Rows and blockages restored
-foreach row $row_pieces {
-  odb::dbRow_destroy $row
-}
-foreach row $cut_rows {
-  odb::dbRow_create $block {*}$row
-}
-foreach blockage $blockages {
-  lassign $blockage left bottom right top soft max_density
-  set restored [odb::dbBlockage_create $block $left $bottom $right $top]
-  if {$soft} {
-    $restored setSoft
-  }
-  $restored setMaxDensity $max_density
-}
-if {[floorplan_state $block] ne $floorplan} {
-  error "rows or blockages differ from the floorplan after global placement"
-}
 
 write_db $build/4_1_global.odb
