@@ -110,8 +110,9 @@ $(STAMPS)/views-$(VIEWS_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
 	$(call stage,views,{ CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl; })
 
 # Sign-off
-# The project's own checks run after the command whatever its verdict, and the target fails
-# when any of them fails.
+# The project's own checks run after the command whatever its verdict, then the production
+# stepping's ECO on the final database and its own sign-off. The target fails when any of them
+# fails.
 signoff: finish
 	@status=0; \
 	signoff run signoff/stx.toml -D build=$(BUILD) -j 8 --record || status=1; \
@@ -119,6 +120,8 @@ signoff: finish
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory eco eco_changes eco_views || status=1; \
+	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
 
 # Layout picture of the final database; the small copy is the one that runs/ keeps.
@@ -175,3 +178,5 @@ clean:
 .PHONY: xcheck
 xcheck:
 	python3 tests/xcheck/run.py
+
+include flow/eco.mk

@@ -1,0 +1,34 @@
+# Production stepping ECO of stx, included by the Makefile
+
+ECO_BUILD ?= $(BUILD)/eco
+export ECO_BUILD
+
+ECO_SDC = constraints/func_stepping.sdc constraints/shift_stepping.sdc
+ECO_HASH := $(call digest,$(FINISH_HASH),flow/eco.tcl $(ECO_SDC))
+ECO_CHANGES_HASH := $(call digest,$(ECO_HASH),flow/eco_changes.py)
+ECO_VIEWS_HASH := $(call digest,$(ECO_HASH),flow/views.tcl)
+
+.PHONY: eco eco_changes eco_signoff eco_views
+
+eco: $(STAMPS)/eco-$(ECO_HASH)
+eco_changes: $(STAMPS)/eco_changes-$(ECO_CHANGES_HASH)
+eco_views: $(STAMPS)/eco_views-$(ECO_VIEWS_HASH)
+
+# One session for each mode, because OpenSTA here can't swap one mode's constraints for
+# another's. The last session times the routed result in shift mode and counts the changes.
+$(STAMPS)/eco-$(ECO_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
+	$(call stage,eco,{ ECO_PASS=shift $(OPENROAD) flow/eco.tcl && ECO_PASS=func $(OPENROAD) flow/eco.tcl \
+	  && ECO_PASS=report $(OPENROAD) flow/eco.tcl; })
+
+$(STAMPS)/eco_changes-$(ECO_CHANGES_HASH): | $(STAMPS)/eco-$(ECO_HASH)
+	$(call stage,eco_changes,openroad -python -no_init flow/eco_changes.py --base $(BUILD)/final.odb \
+	  --eco $(ECO_BUILD)/eco.odb --csv $(ECO_BUILD)/reports/eco_changes.csv --rst $(ECO_BUILD)/reports/eco_changes.rst)
+	@tail -3 $(LOGS)/eco_changes.log
+
+# Sign-off of the ECO database, in a folder of its own. Only the base is recorded in runs/signoff.csv.
+eco_signoff: eco
+	signoff run signoff/stx_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j 8 --out $(ECO_BUILD)/signoff
+
+$(STAMPS)/eco_views-$(ECO_VIEWS_HASH): | $(STAMPS)/eco-$(ECO_HASH)
+	$(call stage,eco_views,{ export VIEWS_DB=$(ECO_BUILD)/eco.odb VIEWS_STEPPING=_stepping; \
+	  CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl; })
