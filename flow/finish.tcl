@@ -5,6 +5,24 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Names shared by a net and an instance
+# The tree step names each leaf copy and SRAM clock buffer after the net that it drives, and a
+# Verilog netlist cannot hold a cell and a wire of one name (sign-off's netlist read stopped on
+# it), so such nets get a suffix before anything is written.
+set block [ord::get_db_block]
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Final views
 # They are written before extraction, which drops the router's patches from the session.
 write_db $build/final.odb
