@@ -259,6 +259,31 @@ set locked [lock $cells]
 detailed_placement
 unlock $locked
 destroy_changed_wires $cells $nets
+
+# Base router violations
+# The nets of any violation that the base's detailed route left lose their wires too, so that
+# the ECO's route lays them again.
+if {$pass eq "func"} {
+  set report [open $build/reports/route_drc.rpt]
+  set drc_nets {}
+  foreach line [split [read $report] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        puts "warning: route_drc.rpt names net $name, which the database does not hold"
+        continue
+      }
+      dict set drc_nets $name $net
+    }
+  }
+  close $report
+  dict for {name net} $drc_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "wires removed from [dict size $drc_nets] nets of the base's router violations"
+}
 global_route -end_incremental -congestion_report_file $reports/eco_${pass}_congestion.rpt
 foreach net $untouchable {
   $net setDoNotTouch 0
