@@ -173,7 +173,11 @@ foreach iterm $sram_clocks {
 # pins over at the slow corner against 590 left to the builder. Each leaf with a pin over the limit
 # is therefore split in two along its longer side, the far half going to a copy of its buffer
 # that hangs on the same parent net, so both halves keep the leaf's level in the tree.
+# A parent takes at most two copies. In the whole run of 5cbf830 four rounds hung up to six on
+# the root buffer of one gated branch, whose delay then read 1.02 ns at the slow corner after
+# extraction, and the tree's hold repair, done on estimates, missed it by 0.10 ns.
 estimate_parasitics -placement
+set parent_copies {}
 for {set round 0} {$round < 4} {incr round} {
   set slow_leaves {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
@@ -190,6 +194,9 @@ for {set round 0} {$round < 4} {incr round} {
     set leaf [$driver getInst]
     set master [$leaf getMaster]
     if {![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} continue
+    set parent [[$leaf findITerm A] getNet]
+    if {[dict exists $parent_copies [$parent getId]] && [dict get $parent_copies [$parent getId]] >= 2} continue
+    dict incr parent_copies [$parent getId]
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {

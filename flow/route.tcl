@@ -30,6 +30,31 @@ while {[check_antennas -report_file $reports/route_antenna_$antenna_rounds.txt] 
 set antenna_nets [check_antennas -report_file $reports/route_antenna.txt]
 puts "antenna repair on the routed wires: $antenna_rounds rounds, $antenna_nets nets left"
 
+# Last router violations
+# The router can end on a violation that its own iterations no longer move, such as the met4
+# short between two nets that the whole run of 5cbf830 kept through its last rounds. The nets
+# that route_drc.rpt names lose their wires and are routed once more.
+set report [open $reports/route_drc.rpt]
+set drc_nets {}
+foreach line [split [read $report] \n] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set drc_nets $name $net
+    }
+  }
+}
+close $report
+if {[dict size $drc_nets] > 0} {
+  dict for {name net} $drc_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routing again the [dict size $drc_nets] nets of the last router violations"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
+}
+
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

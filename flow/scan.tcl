@@ -184,21 +184,25 @@ foreach tie [lsort -unique $spare_ties] {
   }
 }
 
-# scan_en tree
-# The port is under case analysis, so buffer_ports skipped it. A buffer is put at the pin by hand,
-# and the case analysis is lifted while repair_design builds the tree, which it leaves alone on a constant net.
-set enable_port [$block findBTerm scan_en]
-set enable_net [$enable_port getNet]
-set enable_buffer [odb::dbInst_create $block $port_buffer scan_en_buffer]
-set enable_buffered [odb::dbNet_create $block scan_en_buffered]
-foreach iterm [$enable_net getITerms] {
-  reconnect $iterm $enable_buffered
+# Test pin trees
+# Both test pins are under case analysis, so buffer_ports skipped them. A buffer is put at each
+# pin by hand, and the case analysis is lifted while repair_design builds the trees, which it
+# leaves alone on a constant net. Left unbuffered, test_mode ran 1 mm to the two reset
+# synchronizers with four antenna diodes, 1.66 ns at the slow corner (whole run of 5cbf830).
+foreach test_pin {scan_en test_mode} {
+  set test_port [$block findBTerm $test_pin]
+  set test_net [$test_port getNet]
+  set test_buffer [odb::dbInst_create $block $port_buffer ${test_pin}_buffer]
+  set test_buffered [odb::dbNet_create $block ${test_pin}_buffered]
+  foreach iterm [$test_net getITerms] {
+    reconnect $iterm $test_buffered
+  }
+  [$test_buffer findITerm A] connect $test_net
+  [$test_buffer findITerm X] connect $test_buffered
+  set pin_box [[lindex [$test_port getBPins] 0] getBBox]
+  $test_buffer setLocation [$core xMin] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  $test_buffer setPlacementStatus PLACED
 }
-[$enable_buffer findITerm A] connect $enable_net
-[$enable_buffer findITerm X] connect $enable_buffered
-set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
-$enable_buffer setLocation [$core xMin] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
-$enable_buffer setPlacementStatus PLACED
 global_connect
 
 # Tie-offs
@@ -208,10 +212,11 @@ repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
 global_connect
 
 # Repair
-unset_case_analysis [get_ports scan_en]
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 global_connect
 
 # Detailed placement
