@@ -55,6 +55,19 @@ if {[dict size $drc_nets] > 0} {
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 }
 
+# Keep-out edge strips
+# The strips that placement puts on the keep-out's west and east edges also keep the filler out,
+# and the gap of two sites that they leave beside the taps at the rows' ends broke the nwell
+# spacing rule (nwell.2a, 386 markers in the sign-off of the whole run of 5cbf830). They are
+# removed before the fill, which then closes the gap.
+set strip_width [expr {round(4 * $site_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box getDX] < $strip_width && [$box getDY] > 100 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
