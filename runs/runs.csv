@@ -10,3 +10,5 @@ release_resume,4db3d28 (stages up to the tree from release_first),detailed route
 release_second,a05e54d (synthesis to power grid on ef5152d with the same inputs),SIGNOFF FAIL,-3.255 (sign-off),-604.1 (finish),-0.147 (sign-off; fast corner),0,60 router violations,728288 (sign-off cell area),44.85 routed (floorplan check),94875 (without taps or fill)
 release_third,da1a308 (synthesis to global placement copied from release_second; same inputs),SIGNOFF FAIL,-3.186 (sign-off),n/a,-0.192 (sign-off; typical corner),0,4 router violations (one net),727810 (sign-off cell area),44.84 routed (floorplan check),94827 (without taps or fill)
 release_fourth,f3c5b84 (synthesis to global placement copied from release_second; same inputs),SIGNOFF FAIL,0.095 (sign-off),n/a,-0.081 (sign-off; shift mode; functional hold met),0,0 router violations,756160 (sign-off cell area),45.28 routed (floorplan check),95347 (without taps or fill)
+release_fifth,ea1bd2b tree (started from a clean clone of ecf0213; later commits touch no stage input),SIGNOFF FAIL,0.619 (sign-off),0.000 (finish),-0.101 (sign-off; ss; one SCD endpoint),0,0 router violations; sign-off DRC 386 (nwell.2a),704587 (sign-off cell area),45.52 routed (floorplan check),86702 (without taps or fill)
+release_region_gaps,95f0ab1 (clean clone; stopped in detailed route to free the cores),route (stopped),-0.092 (global route),n/a,0.031 (global route; fast),0,not reached,n/a,n/a,n/a

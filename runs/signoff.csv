@@ -1,15 +1,15 @@
 name,figure,value
-stx,bench_column_cycles,1536
-stx,cell_area_um2,756156
-stx,core_area_um2,6.78698e+06
-stx,die_area_um2,7.02435e+06
-stx,excepted_endpoints,34
+stx,bench_column_cycles,2048
+stx,cell_area_um2,704587
+stx,core_area_um2,6.62726e+06
+stx,die_area_um2,6.86218e+06
+stx,excepted_endpoints,54
 stx,exceptions,6
-stx,hold_slack_ns,-0.081026
+stx,hold_slack_ns,-0.10074
 stx,max_delays_ns,12.66
 stx,period_ns,12.66
-stx,power_mw,146.879
-stx,setup_slack_ns,0.09452
-stx,synth_cells,89860
-stx,timed_endpoints,47333
-stx,wire_length_um,3.94424e+06
+stx,power_mw,137.666
+stx,setup_slack_ns,0.618964
+stx,synth_cells,79695
+stx,timed_endpoints,44401
+stx,wire_length_um,3.53119e+06
