@@ -411,6 +411,7 @@ A read of any macro has half a cycle, about 6 ns less the macro's 10%-derated cl
 
 Production ECO.
 The production stepping raises the hold uncertainty from 40 to 60 ps and lowers the maximum transition on core nets from 1.5 to 1.0 ns.
+We take core nets to be every net of the block, its port nets inside the outline included, because the block has no I/O ring of its own: the wires outside the ports belong to the chip top and its limits.
 Its ECO may change at most 3% of the instances, counted as the standard cells that it adds, removes, resizes or moves, over the standard cells of the base database without taps and filler (about 85,000 at three lanes, so about 2,500).
 The base flow leaves it little to do.
 Slew and capacitance are repaired to 45% below the 1.5 ns limit, which is 0.825 ns, because the routed wires read up to 20% slower than the global-route estimate: with a margin of 35% (0.975 ns) the four-lane run still had 92 nets, with 3,908 pins, between 1.0 and 1.2 ns after extraction.

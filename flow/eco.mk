@@ -25,9 +25,9 @@ $(STAMPS)/eco_changes-$(ECO_CHANGES_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 	  --eco $(ECO_BUILD)/eco.odb --csv $(ECO_BUILD)/reports/eco_changes.csv --rst $(ECO_BUILD)/reports/eco_changes.rst)
 	@tail -3 $(LOGS)/eco_changes.log
 
-# Sign-off of the ECO database, in a folder of its own. Only the base is recorded in runs/signoff.csv.
+# Sign-off of the ECO database, in a folder of its own, recorded in runs/signoff.csv beside the base.
 eco_signoff: eco
-	signoff run signoff/stx_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j 8 --out $(ECO_BUILD)/signoff
+	signoff run signoff/stx_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) -j 8 --out $(ECO_BUILD)/signoff --record
 
 $(STAMPS)/eco_views-$(ECO_VIEWS_HASH): | $(STAMPS)/eco-$(ECO_HASH)
 	$(call stage,eco_views,{ export VIEWS_DB=$(ECO_BUILD)/eco.odb VIEWS_STEPPING=_stepping; \

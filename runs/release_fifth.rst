@@ -140,8 +140,10 @@ The placement strips on the keep-out's edges were narrowed in ecf0213 to spare t
 The strips are now removed before the fill (dff35f4).
 
 RTL proof.
-The netlist keeps entries 0 to 12 of ``window.entry_gr`` under their names and the proof matched neither entries 13 to 24 of the RTL nor 936 netlist registers, so 1,171 next states were left unproved.
-Gate-level simulation and the netlist equivalence check pass on the same netlist, and the four-lane run passed this check; the cause is not found yet.
+The netlist names the 425 bits of ``window.entry_gr`` (25 entries of 17 bits) ``entry_gr[0..12][0..33]``, the entries taken two at a time, so the proof matched neither entries 13 to 24 of the RTL nor 936 netlist registers, and 1,171 next states were left unproved.
+This reads as a synthesis pass widening the array's words, which the four-lane design's widths did not invite (that run passed this check).
+Gate-level simulation and the netlist equivalence check pass on the same netlist.
+Keeping the window's arrays as registers before synthesis (for example with ``mem2reg``) is the next thing to try; it changes synthesis and so needs a whole run.
 
 Utilization.
 The tree's copies and SRAM clock buffers, 3,510 antenna diodes and the hold buffers grew the routed utilization 1.28 points over the legalized global placement, against the outline's allowance of 0.9.

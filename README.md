@@ -11,7 +11,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 The figures below are from the whole `make signoff` of the tree of ea1bd2b (runs/release_fifth.rst), started from a clean clone of ecf0213 with an empty build folder; the commits in between touch no stage's inputs.
 Its verdict is **SIGNOFF FAIL**: setup is met at every corner (+0.619 ns at ss), clock pin slew, antennas, routing, LVS, grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass, and hold misses on one to three scan endpoints (-0.101 ns at ss), the unbuffered `test_mode` net is over the slew limit, DRC fails nwell spacing at the keep-out's edges, and the RTL-to-netlist register proof leaves 1,171 registers unproved.
 Fixes for the first three are on main (5011879, dff35f4) and have not been run to sign-off; the register proof is not diagnosed.
-The production stepping's ECO was started on that run's database at 17:08; its figures are not in at this commit.
+The production stepping's ECO on that run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its own sign-off gives **SIGNOFF FAIL** on the register proof alone, which the ECO inherits from the base, with setup, hold in both modes at every corner, slew, antennas, DRC, LVS and the frozen table passing; its first sign-off run also failed the record check, because runs/signoff.csv had no row for it yet.
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -21,22 +21,22 @@ The base database is for engineering samples; the production stepping's database
 
 | Target | Specification | Base database | Production stepping |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.619 ns | not in yet |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.101 ns (ss), -0.035 ns (tt), -0.028 ns (ff) on 1 to 3 SCD endpoints; shift-mode reset path met | not in yet |
-| Maximum transition | 1.5 ns base, 1.0 ns stepping | 8 pins over 1.5 ns, all on the test_mode port net (1.657 ns) | not in yet |
+| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.619 ns | sign-off worst setup slack +0.614 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.101 ns (ss), -0.035 ns (tt), -0.028 ns (ff) on 1 to 3 SCD endpoints; shift-mode reset path met | met: sign-off worst hold +0.029 ns (60 ps uncertainty) in both modes |
+| Maximum transition | 1.5 ns base, 1.0 ns stepping | 8 pins over 1.5 ns, all on the test_mode port net (1.657 ns) | none over 1.0 ns (sign-off electrical passes; flow count 0 pins) |
 | Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 105.7 ps at tt; mean latency 4.099 ns (clk_core) and 4.239 ns (clk_ctrl) at ss; port registers within 0.440 ns; skew 1.348 ns | frozen |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
 | Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2; 45.52 % routed (floorplan check, tolerance 0.5 points) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes | frozen |
-| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,702 standard cells without taps or fill after routing | not in yet |
-| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; all flushed on the final netlist | not in yet |
-| DRC, LVS, antennas | SIGNOFF PASS | DRC: nwell.2a, 386 markers; LVS clean; antennas clean | not in yet |
-| RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | not in yet |
+| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,702 standard cells without taps or fill after routing | 86,702 + 203 added; 161 resized |
+| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; all flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
+| DRC, LVS, antennas | SIGNOFF PASS | DRC: nwell.2a, 386 markers; LVS clean; antennas clean | DRC clean; LVS clean; antennas clean |
+| RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | as the base (same registers) |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20) | same RTL |
 | Power | | 137.7 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | |
 | Static IR drop | 3 % per rail | 0.034 % (estimate, SRAMs at 5 mW) | |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 58 instances (0.07 %) | not in yet |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 58 instances (0.07 %) | 364 instances, 0.42 % (sign-off's own count 0.46 %); hold buffers 0.59 % of cell area |
 
 ## Layout of the repository
 
