@@ -12,3 +12,4 @@ release_third,da1a308 (synthesis to global placement copied from release_second;
 release_fourth,f3c5b84 (synthesis to global placement copied from release_second; same inputs),SIGNOFF FAIL,0.095 (sign-off),n/a,-0.081 (sign-off; shift mode; functional hold met),0,0 router violations,756160 (sign-off cell area),45.28 routed (floorplan check),95347 (without taps or fill)
 release_fifth,ea1bd2b tree (started from a clean clone of ecf0213; later commits touch no stage input),SIGNOFF FAIL,0.619 (sign-off),0.000 (finish),-0.101 (sign-off; ss; one SCD endpoint),0,0 router violations; sign-off DRC 386 (nwell.2a),704587 (sign-off cell area),45.52 routed (floorplan check),86702 (without taps or fill)
 release_region_gaps,95f0ab1 (clean clone; stopped in detailed route to free the cores),route (stopped),-0.092 (global route),n/a,0.031 (global route; fast),0,not reached,n/a,n/a,n/a
+release_sixth,dff35f4 (synthesis to placement copied from release_fifth; same inputs),SIGNOFF FAIL,0.716 (sign-off),0.000 (finish),-0.084 (sign-off; tt; one endpoint),0,0 router violations; sign-off DRC clean,695602 (sign-off cell area),45.38 routed (floorplan check),86467 (without taps or fill)

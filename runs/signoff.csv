@@ -1,15 +1,15 @@
 name,figure,value
 stx,bench_column_cycles,2048
-stx,cell_area_um2,704587
+stx,cell_area_um2,695602
 stx,core_area_um2,6.62726e+06
 stx,die_area_um2,6.86218e+06
 stx,excepted_endpoints,54
 stx,exceptions,6
-stx,hold_slack_ns,-0.10074
+stx,hold_slack_ns,-0.084056
 stx,max_delays_ns,12.66
 stx,period_ns,12.66
-stx,power_mw,137.666
-stx,setup_slack_ns,0.618964
+stx,power_mw,137.566
+stx,setup_slack_ns,0.715538
 stx,synth_cells,79695
 stx,timed_endpoints,44401
-stx,wire_length_um,3.53119e+06
+stx,wire_length_um,3.52753e+06

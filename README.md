@@ -8,10 +8,10 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 ![Routed layout of the whole make signoff run of ea1bd2b: DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_fifth.png)
 
 **State: not signed off.** RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
-The figures below are from the whole `make signoff` of the tree of ea1bd2b (runs/release_fifth.rst), started from a clean clone of ecf0213 with an empty build folder; the commits in between touch no stage's inputs.
-Its verdict is **SIGNOFF FAIL**: setup is met at every corner (+0.619 ns at ss), clock pin slew, antennas, routing, LVS, grid, IR drop, equivalence, gate-level simulation, coverage and mutants pass, and hold misses on one to three scan endpoints (-0.101 ns at ss), the unbuffered `test_mode` net is over the slew limit, DRC fails nwell spacing at the keep-out's edges, and the RTL-to-netlist register proof leaves 1,171 registers unproved.
-Fixes for the first three are on main (5011879, dff35f4) and have not been run to sign-off; the register proof is not diagnosed.
-The production stepping's ECO on that run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its own sign-off gives **SIGNOFF FAIL** on the register proof alone, which the ECO inherits from the base, with setup, hold in both modes at every corner, slew, antennas, DRC, LVS and the frozen table passing; its first sign-off run also failed the record check, because runs/signoff.csv had no row for it yet.
+The fifth whole `make signoff` (runs/release_fifth.rst) started from a clean clone of ecf0213 with an empty build folder and judged the tree of ea1bd2b; the sixth (runs/release_sixth.rst) took its synthesis to placement and ran every later stage on dff35f4, whose flow is main's.
+Both end in **SIGNOFF FAIL**.
+On the sixth run's base database setup is met at every corner (+0.716 ns at ss), and clock pin slew, electrical, antennas, DRC, LVS, routing, grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the floorplan check pass; hold misses on one endpoint (scan_in[6] into the first flop of chain 6, -0.084 ns at tt), and the RTL-to-netlist register proof leaves 1,171 registers unproved because the netlist names one array's registers two entries to a word.
+The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its sign-off passes every check except that register proof and the record, which had no row for it yet; hold in both modes, slew under 1.0 ns, DRC, LVS and the frozen table pass there.
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -19,24 +19,24 @@ Every open item is listed with its figure in `signoff/pending`.
 Figures are from the run named, on the commit given. "Sign-off" figures are the `signoff` command's own.
 The base database is for engineering samples; the production stepping's database is the ECO on it.
 
-| Target | Specification | Base database | Production stepping |
+| Target | Specification | Base database (sixth run, dff35f4) | Production stepping (ECO on the fifth run, ea1bd2b tree) |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.619 ns | sign-off worst setup slack +0.614 ns |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.101 ns (ss), -0.035 ns (tt), -0.028 ns (ff) on 1 to 3 SCD endpoints; shift-mode reset path met | met: sign-off worst hold +0.029 ns (60 ps uncertainty) in both modes |
-| Maximum transition | 1.5 ns base, 1.0 ns stepping | 8 pins over 1.5 ns, all on the test_mode port net (1.657 ns) | none over 1.0 ns (sign-off electrical passes; flow count 0 pins) |
-| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 105.7 ps at tt; mean latency 4.099 ns (clk_core) and 4.239 ns (clk_ctrl) at ss; port registers within 0.440 ns; skew 1.348 ns | frozen |
+| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.716 ns | sign-off worst setup slack +0.614 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.069 ns (ss), -0.084 ns (tt), -0.049 ns (ff) on one endpoint, scan_in[6] to axis_in.beat_data[8]_reg/SCD | met in both modes at every corner, worst +0.029 ns |
+| Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes | sign-off electrical passes; flow count 0 pins over 1.0 ns |
+| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 130.5 ps at tt; mean latency 4.072 ns (clk_core) and 4.265 ns (clk_ctrl) at ss; port registers within 0.482 ns; skew 0.924 ns | frozen; sign-off clocks passes |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
-| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2; 45.52 % routed (floorplan check, tolerance 0.5 points) | frozen |
+| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2; 45.38 % routed (floorplan check passes) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes | frozen |
-| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,702 standard cells without taps or fill after routing | 86,702 + 203 added; 161 resized |
+| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,467 standard cells without taps or fill after routing | 86,702 + 203 added, 161 resized |
 | Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; all flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
-| DRC, LVS, antennas | SIGNOFF PASS | DRC: nwell.2a, 386 markers; LVS clean; antennas clean | DRC clean; LVS clean; antennas clean |
-| RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | as the base (same registers) |
+| DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean |
+| RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | as the base |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20) | same RTL |
-| Power | | 137.7 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | |
-| Static IR drop | 3 % per rail | 0.034 % (estimate, SRAMs at 5 mW) | |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 58 instances (0.07 %) | 364 instances, 0.42 % (sign-off's own count 0.46 %); hold buffers 0.59 % of cell area |
+| Power | | 137.6 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | 137.7 mW |
+| Static IR drop | 3 % per rail | 0.034 % (estimate, SRAMs at 5 mW) | passes |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 64 instances (0.07 %) | 364 instances, 0.42 % (sign-off's own count 0.46 %); hold buffers 0.59 % of cell area |
 
 ## Layout of the repository
 
