@@ -79,7 +79,7 @@ Sign-off of the ECO database
 ``signoff run signoff/stx_eco.toml`` (the stepping's SDCs, the same locked limits, the [frozen] table against the base's final database) gave **SIGNOFF FAIL**, with 28 checks passing and two failing:
 
 - rtl: 1,171 of 10,197 registers not proved, exactly as on the base, since the ECO changes no register (see runs/release_fifth.rst).
-- record: runs/signoff.csv had no row for ``stx_eco``. ``make eco_signoff`` now records it beside the base, and was running again at this record's commit.
+- record: runs/signoff.csv had no row for ``stx_eco``. ``make eco_signoff`` now records it beside the base; run again so (18:39), the sign-off failed on rtl alone, with record not applicable for a first row, and its rows are in runs/signoff.csv.
 
 Passing on the ECO database: setup at every corner (+0.614 ns), hold in both modes at ss, tt and ff with 60 ps (+0.029 ns), electrical (no pin over 1.0 ns), clocks, antennas, DRC (the nwell gaps of the base are filled, since the ECO's fill runs without the keep-out strips), LVS, routing, grid, IR drop, frozen (8 of 8: ports, pins, pin order, outline, clock tree, logic, met5 and via4), equivalence, gate-level simulation, bench, coverage and mutants.
 Sign-off's own change figure is 0.457 % (a resized cell that legalization moved counts twice).

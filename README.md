@@ -11,7 +11,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 The fifth whole `make signoff` (runs/release_fifth.rst) started from a clean clone of ecf0213 with an empty build folder and judged the tree of ea1bd2b; the sixth (runs/release_sixth.rst) took its synthesis to placement and ran every later stage on dff35f4, whose flow is main's.
 Both end in **SIGNOFF FAIL**.
 On the sixth run's base database setup is met at every corner (+0.716 ns at ss), and clock pin slew, electrical, antennas, DRC, LVS, routing, grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the floorplan check pass; hold misses on one endpoint (scan_in[6] into the first flop of chain 6, -0.084 ns at tt), and the RTL-to-netlist register proof leaves 1,171 registers unproved because the netlist names one array's registers two entries to a word.
-The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its sign-off passes every check except that register proof and the record, which had no row for it yet; hold in both modes, slew under 1.0 ns, DRC, LVS and the frozen table pass there.
+The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its recorded sign-off fails only that register proof; hold in both modes, slew under 1.0 ns, DRC, LVS and the frozen table pass there.
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
