@@ -13,3 +13,5 @@ release_fourth,f3c5b84 (synthesis to global placement copied from release_second
 release_fifth,ea1bd2b tree (started from a clean clone of ecf0213; later commits touch no stage input),SIGNOFF FAIL,0.619 (sign-off),0.000 (finish),-0.101 (sign-off; ss; one SCD endpoint),0,0 router violations; sign-off DRC 386 (nwell.2a),704587 (sign-off cell area),45.52 routed (floorplan check),86702 (without taps or fill)
 release_region_gaps,95f0ab1 (clean clone; stopped in detailed route to free the cores),route (stopped),-0.092 (global route),n/a,0.031 (global route; fast),0,not reached,n/a,n/a,n/a
 release_sixth,dff35f4 (synthesis to placement copied from release_fifth; same inputs),SIGNOFF FAIL,0.716 (sign-off),0.000 (finish),-0.084 (sign-off; tt; one endpoint),0,0 router violations; sign-off DRC clean,695602 (sign-off cell area),45.38 routed (floorplan check),86467 (without taps or fill)
+eco_first,ECO on release_fifth's final database (flow/eco.tcl of dff35f4),SIGNOFF FAIL (stx_eco; rtl only),0.614 (sign-off),0.000 (sign-off),0.029 (sign-off; 60 ps),0,1 router marker (met4 short); sign-off DRC clean,708618 (sign-off cell area),n/a,86702 + 203 added (364 changed; 0.42 %)
+eco_second,ECO on release_sixth's final database (dff35f4),SIGNOFF FAIL (stx_eco; rtl and slack),0.702 (sign-off),0.000 (sign-off),-0.102 (sign-off; tt; one endpoint),0,1 router marker (met3 spacing at the keep-out edge); sign-off DRC clean,699587 (sign-off cell area),n/a,86467 + 225 added (389 changed; 0.45 %)

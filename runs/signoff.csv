@@ -14,17 +14,17 @@ stx,synth_cells,79695
 stx,timed_endpoints,44401
 stx,wire_length_um,3.52753e+06
 stx_eco,bench_column_cycles,2048
-stx_eco,cell_area_um2,708618
+stx_eco,cell_area_um2,699587
 stx_eco,core_area_um2,6.62726e+06
 stx_eco,die_area_um2,6.86218e+06
-stx_eco,eco_changed_pct,0.456821
+stx_eco,eco_changed_pct,0.449868
 stx_eco,excepted_endpoints,54
 stx_eco,exceptions,6
-stx_eco,hold_slack_ns,0.02854
+stx_eco,hold_slack_ns,-0.1022
 stx_eco,max_delays_ns,12.66
 stx_eco,period_ns,12.66
-stx_eco,power_mw,137.729
-stx_eco,setup_slack_ns,0.61417
+stx_eco,power_mw,137.621
+stx_eco,setup_slack_ns,0.701538
 stx_eco,synth_cells,79695
 stx_eco,timed_endpoints,44401
-stx_eco,wire_length_um,3.53364e+06
+stx_eco,wire_length_um,3.52953e+06

@@ -11,7 +11,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 The fifth whole `make signoff` (runs/release_fifth.rst) started from a clean clone of ecf0213 with an empty build folder and judged the tree of ea1bd2b; the sixth (runs/release_sixth.rst) took its synthesis to placement and ran every later stage on dff35f4, whose flow is main's.
 Both end in **SIGNOFF FAIL**.
 On the sixth run's base database setup is met at every corner (+0.716 ns at ss), and clock pin slew, electrical, antennas, DRC, LVS, routing, grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the floorplan check pass; hold misses on one endpoint (scan_in[6] into the first flop of chain 6, -0.084 ns at tt), and the RTL-to-netlist register proof leaves 1,171 registers unproved because the netlist names one array's registers two entries to a word.
-The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its recorded sign-off fails only that register proof; hold in both modes, slew under 1.0 ns, DRC, LVS and the frozen table pass there.
+The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its recorded sign-off fails only that register proof; on the sixth run's database (runs/eco_second.rst) it changed 389 of 86,467 (0.45 %) and its sign-off fails that proof and hold on the base's one endpoint (-0.102 ns at tt), where the flow's own timing and sign-off disagree by about 0.1 ns. Slew under 1.0 ns, antennas, DRC, LVS and the frozen table pass on both.
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
@@ -19,24 +19,24 @@ Every open item is listed with its figure in `signoff/pending`.
 Figures are from the run named, on the commit given. "Sign-off" figures are the `signoff` command's own.
 The base database is for engineering samples; the production stepping's database is the ECO on it.
 
-| Target | Specification | Base database (sixth run, dff35f4) | Production stepping (ECO on the fifth run, ea1bd2b tree) |
+| Target | Specification | Base database (sixth run, dff35f4) | Production stepping (ECO on the sixth run, dff35f4) |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.716 ns | sign-off worst setup slack +0.614 ns |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.069 ns (ss), -0.084 ns (tt), -0.049 ns (ff) on one endpoint, scan_in[6] to axis_in.beat_data[8]_reg/SCD | met in both modes at every corner, worst +0.029 ns |
+| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.716 ns | sign-off worst setup slack +0.702 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.069 ns (ss), -0.084 ns (tt), -0.049 ns (ff) on one endpoint, scan_in[6] to axis_in.beat_data[8]_reg/SCD | -0.087 ns (ss), -0.102 ns (tt), -0.068 ns (ff) on the same endpoint; every other endpoint met (the fifth run's ECO met hold everywhere, +0.029 ns) |
 | Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes | sign-off electrical passes; flow count 0 pins over 1.0 ns |
 | Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 130.5 ps at tt; mean latency 4.072 ns (clk_core) and 4.265 ns (clk_ctrl) at ss; port registers within 0.482 ns; skew 0.924 ns | frozen; sign-off clocks passes |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
 | Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2; 45.38 % routed (floorplan check passes) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes | frozen |
-| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,467 standard cells without taps or fill after routing | 86,702 + 203 added, 161 resized |
+| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,467 standard cells without taps or fill after routing | 86,467 + 225 added, 164 resized |
 | Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; all flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
 | DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean |
 | RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | as the base |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20) | same RTL |
-| Power | | 137.6 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | 137.7 mW |
+| Power | | 137.6 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | 137.6 mW |
 | Static IR drop | 3 % per rail | 0.034 % (estimate, SRAMs at 5 mW) | passes |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 64 instances (0.07 %) | 364 instances, 0.42 % (sign-off's own count 0.46 %); hold buffers 0.59 % of cell area |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 64 instances (0.07 %) | 389 instances, 0.45 % (sign-off's own count 0.45 %); hold buffers 0.56 % of cell area |
 
 ## Layout of the repository
 
