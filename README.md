@@ -64,8 +64,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
-It passed in 4,180 s in a clean clone with an empty HOME on commit 5cbf830, 3,211 s of it global placement, whose timing-driven repair now uses the calibrated wire values (it took about 1,350 s with the technology LEF's values).
-Later commits change only the routing, finish, scan, tree and ECO scripts, records and documents; the scan script runs in CI and was not run there after 5011879.
+It passed in 2,810 s in a clean clone with an empty HOME on commit e23fa97 (later commits change only records, the README and the pending list), 2,128 s of it global placement, whose timing-driven repair now uses the calibrated wire values; with other runs beside it, it took 4,180 s on 5cbf830.
 
 Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make views` (or `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) writes the hand-off views to `build/stx/views/`, and `make eco_views` those of the ECO database to `build/stx/eco/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF for both corners and the SDC.
