@@ -17,6 +17,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
+set scan_delay [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 
 # Flops by clock
 proc clock_flops {clock} {
@@ -143,6 +144,22 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   $buffer setLocation [$core xMin] $y
   $buffer setPlacementStatus PLACED
 
+  # Two delay cells follow the buffer (about 1.0 ns typical, 0.7 ns fast). Each scan input is
+  # timed from the reference port register's clock pin, while the chain's first flop may be
+  # clocked up to the port-register skew later (0.5 ns), and the flow repairs hold at the slow
+  # and fast corners only: in the sixth whole run sign-off found scan_in[6] into its chain's
+  # first flop 0.084 ns short at the typical corner after the flow's repair had met it. Shift
+  # setup has 24 ns of the 40 ns shift period after the input budget, so the delay costs nothing.
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set delay [odb::dbInst_create $block $scan_delay "scan_in_delay_${index}_$stage"]
+    set delayed [odb::dbNet_create $block "scan_in_delayed_${index}_$stage"]
+    [$delay findITerm A] connect $buffered
+    [$delay findITerm X] connect $delayed
+    $delay setLocation [$core xMin] $y
+    $delay setPlacementStatus PLACED
+    set buffered $delayed
+  }
+
   set previous $buffered
   foreach flop $chain {
     reconnect [$flop findITerm SCD] $previous
@@ -255,7 +272,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     if {[string match sky130_fd_sc_hd__sdfxtp_* $master]} {
       set members [linsert $members 0 $inst]
       set net [[$inst findITerm SCD] getNet]
-    } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} $master]} {
+    } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d)_\d+$} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       error "chain $index passes [$inst getName] ($master)"

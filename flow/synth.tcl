@@ -31,6 +31,20 @@ flatten
 hierarchy -top stx
 tee -o $reports/synth_units.txt ls
 
+# The window's shift-register arrays become one flop per entry before the generic script,
+# without widening. opt_mem_widen would otherwise store two entries in one word, so that the
+# netlist's flops (entry_gr[0..12], 34 bits) no longer matched the RTL's registers
+# (entry_gr[0..24], 17 bits) in the sign-off comparison with the RTL.
+yosys proc
+opt_clean
+memory -nowiden stx_window*
+
+# The trailer's record type bits are written with a constant and never reset, so opt_dff
+# would fold the written-1 bit into a constant on the strength of its undefined start value.
+# The RTL comparison cannot follow that (object_record[63] then has no partner), so the
+# register starts from 0 in synthesis, which keeps it a flop as in the RTL.
+setattr -set init 64'd0 stx_merge*/w:cmd_trailer
+
 # Generic synthesis
 synth -top stx -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
