@@ -37,6 +37,7 @@ Test
 ``test_mode`` must be 0 in functional use.
 In scan shift both clocks come from the tester at 25 MHz, ``test_mode`` and ``scan_en`` are 1, and both reset pins are held high.
 Chains 0 to 6 are on ``clk_core`` and chain 7 on ``clk_ctrl``.
+Each ``scan_in`` pin passes a buffer and two ``dlygate4sd3_1`` delay cells (about 1.0 ns at the typical corner, 0.7 ns at the fast one, from the cells' Liberty tables) before its chain's first flop, so that the first flop's hold holds against the spread of the port registers' clock arrivals; the shift-mode input budget of 16 ns is unchanged.
 
 Ports
 -----
