@@ -49,6 +49,14 @@ proc free_site {x y width} {
       lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # Hard placement blockages, the keep-out and its edge strips, take no cell either.
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set column [expr {($x - [$core xMin]) / $site_dbu}]
   set row [expr {($y - [$core yMin]) / $row_dbu}]
   foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
@@ -74,6 +82,17 @@ proc free_site {x y width} {
   error "no free site near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
 }
 
+# The orientation of the row whose bottom edge is at y.
+proc row_orient {y} {
+  global block
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at [expr {$y / 1000.0}] um"
+}
+
 set roots {}
 foreach clock {clk_core clk_ctrl} {
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
@@ -87,6 +106,10 @@ foreach clock {clk_core clk_ctrl} {
     error "$clock drives [llength $port_loads] pins after its root buffer"
   }
   set root [[lindex $port_loads 0] getInst]
+  # The buffer is fixed, so detailed placement won't flip it: it takes its row's orientation here.
+  # Left at R0 on a flipped row in the seventh run, clk_core's root buffer joined vccd1 to vssd1.
+  $root setOrient [row_orient $bottom]
+  $root setLocation $left $bottom
   $root setPlacementStatus FIRM
   # The builder takes a clock buffer that timing repair inserted for the top of an existing tree and
   # then skips the net (CTS-0105). This one belongs to the floorplan's clock structure.
@@ -103,6 +126,33 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 foreach root $roots {
   $root setPlacementStatus FIRM
 }
+
+# Dummy loads
+# The builder's dummy loads (clock cells with no output net) balance a leaf's capacitance and are
+# put at the centre of its cluster. Where a cluster straddles the keep-out, that centre lies inside
+# it and legalization moves the load to the keep-out's far edge: in the seventh run clkload177 sat
+# 540 um east of the one flop left on its split leaf, whose clock pin then read 300 ps at tt.
+# Each dummy load more than 50 um from the buffer that drives it is put beside that buffer
+# (in that run 4 of 485 were, the others within 50 um).
+set moved_loads 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sky130_fd_sc_hd__clk(inv|buf)_\d+$} [$master getName]]} continue
+  set output [$inst findITerm [expr {[string match *clkinv* [$master getName]] ? "Y" : "X"}]]
+  if {$output eq "NULL" || [$output getNet] ne "NULL"} continue
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net eq "NULL"} continue
+  set driver [$input_net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] load_x load_y
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 50 * $dbu} continue
+  lassign [free_site $driver_x $driver_y [$master getWidth]] left bottom
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  incr moved_loads
+}
+puts "dummy loads put beside their drivers: $moved_loads"
 
 # The nearest leaf buffer of clk_core that no clock gate sits above.
 proc ungated_leaf {net} {

@@ -48,7 +48,12 @@ timing_summary "global route" $reports/global_route_timing_before.txt
 # 1.2 ns after extraction in the whole run of f3c5b84, most of them buf_16 repair buffers driving
 # over 100 loads. A margin of 45 % aims at 0.825 ns.
 set slew_margin 45
+# The test pins are freed here, because repair_design passes over constant nets and their trees
+# switch in test: in the seventh run test_mode's net reached 1.69 ns at ss once routed.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design -slew_margin $slew_margin -cap_margin 20
+set_case_analysis 0 $test_ports
 legalize
 
 # Antennas
@@ -62,7 +67,9 @@ repair_design -slew_margin $slew_margin -cap_margin 20
 # scan_en is left free, so the shift paths from each Q to the next SCD keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 25
+# The hold margin covers the change from global-route estimates to extracted wires: with 30 ps,
+# dp_best.entry[2].value[28]_reg/SCD came out 10 ps short at ff in the seventh run.
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
 legalize
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

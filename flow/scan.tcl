@@ -232,7 +232,9 @@ global_connect
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
-repair_design
+# The margins are placement's. Without them test_mode's net, 1.7 mm from its pin to the two reset
+# synchronizers on one buf_4, stayed unbuffered and read 1.69 ns at ss after routing (seventh run).
+repair_design -slew_margin 45 -cap_margin 20
 set_case_analysis 0 $test_ports
 global_connect
 
