@@ -38,9 +38,12 @@ set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
 set core [$block getCoreArea]
 
-# A free site for a new cell near x y, searched row by row outwards.
+# A free site for a new cell near x y, searched row by row outwards, off hard placement
+# blockages (the keep-out and its edge strips) where one is in reach. A point deep inside the
+# keep-out has none, and then the site is searched among the cells alone, as before, and the
+# legalization at the end of this stage moves the cell out.
 proc free_site {x y width} {
-  global block site_dbu row_dbu core dbu
+  global block dbu
   set reach [expr {150 * $dbu}]
   set near {}
   foreach inst [$block getInsts] {
@@ -49,14 +52,26 @@ proc free_site {x y width} {
       lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  # Hard placement blockages, the keep-out and its edge strips, take no cell either.
+  set blocked {}
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
     if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  set site [search_site $x $y $width [concat $near $blocked]]
+  if {$site eq ""} {
+    set site [search_site $x $y $width $near]
+  }
+  if {$site eq ""} {
+    error "no free site near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  }
+  return $site
+}
+
+proc search_site {x y width obstacles} {
+  global site_dbu row_dbu core
   set column [expr {($x - [$core xMin]) / $site_dbu}]
   set row [expr {($y - [$core yMin]) / $row_dbu}]
   foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
@@ -67,7 +82,7 @@ proc free_site {x y width} {
       set top [expr {$bottom + $row_dbu}]
       if {$left < [$core xMin] || $right > [$core xMax] || $bottom < [$core yMin] || $top > [$core yMax]} continue
       set taken 0
-      foreach other $near {
+      foreach other $obstacles {
         lassign $other other_left other_bottom other_right other_top
         if {$other_left < $right && $other_right > $left && $other_bottom < $top && $other_top > $bottom} {
           set taken 1
@@ -79,7 +94,7 @@ proc free_site {x y width} {
       }
     }
   }
-  error "no free site near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  return ""
 }
 
 # The orientation of the row whose bottom edge is at y.
@@ -126,6 +141,12 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 foreach root $roots {
   $root setPlacementStatus FIRM
 }
+
+# The builder leaves its buffers and dummy loads where it computed them, some inside the keep-out,
+# and the legalization at the end of this stage used to move a leaf and its dummy load out to
+# different edges. They are legalized here, before the loads and leaves are looked at.
+detailed_placement
+global_connect
 
 # Dummy loads
 # The builder's dummy loads (clock cells with no output net) balance a leaf's capacitance and are
