@@ -148,6 +148,16 @@ foreach root $roots {
 detailed_placement
 global_connect
 
+# A clock cell with no output net: one of the builder's dummy loads.
+proc dummy_load {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__clk(inv|buf)_\d+$} $name]} {
+    return 0
+  }
+  set output [$inst findITerm [expr {[string match *clkinv* $name] ? "Y" : "X"}]]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
 # Dummy loads
 # The builder's dummy loads (clock cells with no output net) balance a leaf's capacitance and are
 # put at the centre of its cluster. Where a cluster straddles the keep-out, that centre lies inside
@@ -268,9 +278,11 @@ for {set round 0} {$round < 4} {incr round} {
     set parent [[$leaf findITerm A] getNet]
     if {[dict exists $parent_copies [$parent getId]] && [dict get $parent_copies [$parent getId]] >= 2} continue
     dict incr parent_copies [$parent getId]
+    # Dummy loads stay on the leaf, beside its buffer. Split with the flops, one was left with a
+    # single flop 480 um away on a leaf copy in the seventh run (clock pin slew 300 ps at tt).
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]} {
         lassign [$iterm getAvgXY] found x y
         lappend sinks [list $x $y $iterm]
       }
