@@ -276,8 +276,6 @@ for {set round 0} {$round < 4} {incr round} {
     set master [$leaf getMaster]
     if {![string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} continue
     set parent [[$leaf findITerm A] getNet]
-    if {[dict exists $parent_copies [$parent getId]] && [dict get $parent_copies [$parent getId]] >= 2} continue
-    dict incr parent_copies [$parent getId]
     # Dummy loads stay on the leaf, beside its buffer. Split with the flops, one was left with a
     # single flop 480 um away on a leaf copy in the seventh run (clock pin slew 300 ps at tt).
     set sinks {}
@@ -291,7 +289,25 @@ for {set round 0} {$round < 4} {incr round} {
     set box [$net getTermBBox]
     set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
     set sinks [lsort -integer -index $axis $sinks]
+    # A leaf whose flops lie over 300 um apart along its longer side is split at the widest gap
+    # between them, and the copies' limit on its parent does not hold it back: the builder's
+    # clusters can straddle the keep-out, and in the tree stage of 3845e3c two flops west of it
+    # and one east of it, 720 um apart, were left on one leaf copy at 0.236 ns (slow estimate).
+    set span [expr {[lindex $sinks end $axis] - [lindex $sinks 0 $axis]}]
+    set wide [expr {$span > 300 * $dbu}]
+    if {!$wide && [dict exists $parent_copies [$parent getId]] && [dict get $parent_copies [$parent getId]] >= 2} continue
+    dict incr parent_copies [$parent getId]
     set half [expr {[llength $sinks] / 2}]
+    if {$wide} {
+      set widest 0
+      for {set index 1} {$index < [llength $sinks]} {incr index} {
+        set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set half $index
+        }
+      }
+    }
     lassign [$leaf getLocation] leaf_x leaf_y
     set low [lrange $sinks 0 [expr {$half - 1}]]
     set high [lrange $sinks $half end]
