@@ -16,3 +16,4 @@ release_sixth,dff35f4 (synthesis to placement copied from release_fifth; same in
 eco_first,ECO on release_fifth's final database (flow/eco.tcl of dff35f4),SIGNOFF FAIL (stx_eco; rtl only),0.614 (sign-off),0.000 (sign-off),0.029 (sign-off; 60 ps),0,1 router marker (met4 short); sign-off DRC clean,708618 (sign-off cell area),n/a,86702 + 203 added (364 changed; 0.42 %)
 eco_second,ECO on release_sixth's final database (dff35f4),SIGNOFF FAIL (stx_eco; rtl and slack),0.702 (sign-off),0.000 (sign-off),-0.102 (sign-off; tt; one endpoint),0,1 router marker (met3 spacing at the keep-out edge); sign-off DRC clean,699587 (sign-off cell area),n/a,86467 + 225 added (389 changed; 0.45 %)
 release_seventh,3db8735 (clean clone; make ci beside it until 21:37),SIGNOFF FAIL,0.628 (sign-off),0.000 (finish),-0.010 (sign-off; ff; one SCD endpoint),0,6 router markers (met4 spacing at the keep-out's east edge); sign-off DRC 24 at clk_core's root buffer (flipped row),694051 (sign-off cell area),45.36 routed (floorplan check),86443 (placed cells)
+release_eighth,"7e060ab (tree on; synthesis to placement from release_seventh and scan from 3845e3c, same inputs)",SIGNOFF PASS,0.603 (sign-off),0.000 (sign-off),0.031 (sign-off; ff),0,0 router violations; sign-off DRC clean,696848 (sign-off cell area),43.52 over the core (sign-off); routed figure in check_final,86649 (placed cells)
