@@ -5,38 +5,38 @@ It takes 256-cell disparity columns on a 32-bit AXI4-Stream, splits each column 
 Software sets it up over AXI4-Lite.
 It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) and `clk_ctrl` (39.5 MHz, divided from `clk_core`).
 
-![Routed layout of the whole make signoff run of ea1bd2b: DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_fifth.png)
+![Routed layout of the eighth make signoff run (7e060ab): DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_eighth.png)
 
-**State: not signed off.** RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
-The fifth whole `make signoff` (runs/release_fifth.rst) started from a clean clone of ecf0213 with an empty build folder and judged the tree of ea1bd2b; the sixth (runs/release_sixth.rst) took its synthesis to placement and ran every later stage on dff35f4, whose flow is main's.
-Both end in **SIGNOFF FAIL**.
-On the sixth run's base database setup is met at every corner (+0.716 ns at ss), and clock pin slew, electrical, antennas, DRC, LVS, routing, grid, IR drop, equivalence, gate-level simulation, coverage, mutants and the floorplan check pass; hold misses on one endpoint (scan_in[6] into the first flop of chain 6, -0.084 ns at tt), and the RTL-to-netlist register proof leaves 1,171 registers unproved because the netlist names one array's registers two entries to a word.
-The production stepping's ECO on the fifth run's database (runs/eco_first.rst) changed 364 of 86,702 cells (0.42 %), and its recorded sign-off fails only that register proof; on the sixth run's database (runs/eco_second.rst) it changed 389 of 86,467 (0.45 %) and its sign-off fails that proof and hold on the base's one endpoint (-0.102 ns at tt), where the flow's own timing and sign-off disagree by about 0.1 ns. Slew under 1.0 ns, antennas, DRC, LVS and the frozen table pass on both.
-Every open item is listed with its figure in `signoff/pending`.
+**State: stx (base database) SIGNOFF PASS; the production stepping's database not yet judged on it; release 1.0 not declared.**
+RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
+The eighth `make signoff` (runs/release_eighth.rst) ends in **SIGNOFF PASS stx** on the tree of commit 7e060ab: 28 checks pass, among them setup (+0.603 ns at ss), hold at ss, tt and ff in both modes (+0.031 ns at ff), clock pin slew (128.4 ps at tt), port-register skew (0.416 ns), electrical, antennas, DRC, LVS, routing, grid, IR drop, the register proof against the RTL, equivalence, gate-level simulation, coverage and mutants.
+That run took synthesis to placement from the seventh run (runs/release_seventh.rst, a clean clone of 3db8735 with an empty build folder) and its scan stage from 3845e3c, all on the same input files; a whole `make signoff` of 7e060ab from an empty build folder has not been run.
+The production stepping's ECO on the eighth run's database is running at the time of this commit; the ECO figures below are from the sixth run's database (runs/eco_second.rst) until it lands.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 Figures are from the run named, on the commit given. "Sign-off" figures are the `signoff` command's own.
 The base database is for engineering samples; the production stepping's database is the ECO on it.
 
-| Target | Specification | Base database (sixth run, dff35f4) | Production stepping (ECO on the sixth run, dff35f4) |
+| Target | Specification | Base database (eighth run, 7e060ab) | Production stepping (ECO on the sixth run, dff35f4) |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.716 ns | sign-off worst setup slack +0.702 ns |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | -0.069 ns (ss), -0.084 ns (tt), -0.049 ns (ff) on one endpoint, scan_in[6] to axis_in.beat_data[8]_reg/SCD | -0.087 ns (ss), -0.102 ns (tt), -0.068 ns (ff) on the same endpoint; every other endpoint met (the fifth run's ECO met hold everywhere, +0.029 ns) |
-| Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes | sign-off electrical passes; flow count 0 pins over 1.0 ns |
-| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 130.5 ps at tt; mean latency 4.072 ns (clk_core) and 4.265 ns (clk_ctrl) at ss; port registers within 0.482 ns; skew 0.924 ns | frozen; sign-off clocks passes |
+| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.603 ns | sign-off worst setup slack +0.702 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.319 ns (ss), +0.100 ns (tt), +0.031 ns (ff), both modes | -0.102 ns (tt) on scan_in[6] into chain 6 (fixed in the base since 3db8735) |
+| Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes; flow count 0 pins over 1.0 ns after finish | sign-off electrical passes |
+| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 128.4 ps at tt; mean latency 4.069 ns (clk_core) and 4.259 ns (clk_ctrl) at ss; port registers within 0.416 ns; skew 0.710 ns | frozen; sign-off clocks passed |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
-| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2; 45.38 % routed (floorplan check passes) | frozen |
-| Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes | frozen |
-| Cells | about 37,000 (estimate) | 79,695 after synthesis; 86,467 standard cells without taps or fill after routing | 86,467 + 225 added, 164 resized |
-| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; all flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
-| DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean |
-| RTL against netlist | proved | 1,171 of 10,197 registers not proved (sign-off rtl); equivalence and gate-level simulation pass | as the base |
+| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2 (goal passes) | frozen |
+| Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 % (floorplan check of the seventh run; same floorplan) | frozen |
+| Cells | about 37,000 (estimate) | 79,696 after synthesis; 86,649 placed standard cells after routing | 86,467 + 225 added, 164 resized (sixth run) |
+| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; each scan input behind two delay cells | chains unchanged |
+| DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean (sixth run) |
+| RTL against netlist | proved | sign-off rtl passes (351 of 33,832 compare points, multiplier products, rest on random cycles) | failed on the sixth run (the window array's widened words, fixed in 3db8735) |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20) | same RTL |
-| Power | | 137.6 mW (sign-off estimate; SRAMs from their Liberty and 5 mW each) | 137.6 mW |
-| Static IR drop | 3 % per rail | 0.034 % (estimate, SRAMs at 5 mW) | passes |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 64 instances (0.07 %) | 389 instances, 0.45 % (sign-off's own count 0.45 %); hold buffers 0.56 % of cell area |
+| Power | | 137.7 mW (sign-off estimate; SRAMs from their Liberty) | 137.6 mW (sixth run) |
+| Static IR drop | 3 % per rail | 0.034 % (vssd1), 0.032 % (vccd1) | passed |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 0 instances; hold buffers 0.49 % of cell area | 389 instances, 0.45 %; hold buffers 0.56 % (sixth run) |
 
 ## Layout of the repository
 
