@@ -8,7 +8,7 @@ The tree stage and every later stage of the record below ran on 7e060ab, from 23
 The clone's checkout is 7e060ab, with an empty pending list.
 
 **Verdict: SIGNOFF PASS stx**: 28 checks passed; not applicable: lock (the clone has no lock folder beside it), frozen, rebuilt, levels, faults, record.
-The release run of the same database (``signoff run signoff/stx.toml --release``, from a checkout of 7e060ab with the lock folder beside it) is given in runs/release_1_0.rst.
+The release bars on the same database (``signoff run signoff/stx.toml --release``, from a checkout of 7e060ab whose build folder is this run's) are given in runs/eco_third.rst with the ECO's.
 
 Stages
 ------
@@ -110,6 +110,14 @@ What this run does not show
 ---------------------------
 
 - It is not one run from an empty build folder: the stages through placement are the seventh run's and the scan stage ran on 3845e3c, on the same input files. A whole ``make signoff`` of 7e060ab from a clean checkout has not been run.
-- The project's own checks after sign-off (scan shift simulation, four-state check, floorplan check), the views and the production stepping's ECO are in runs/release_1_0.rst.
+- The production stepping's ECO on this database is recorded in runs/eco_third.rst.
+
+The project's own checks
+------------------------
+
+- Scan shift simulation on the final netlist (``make scan_sim``, 359 s): all eight chains flush (7 x 1,516 to 1,517 flops on clk_core, 250 on clk_ctrl).
+- Four-state reset check (``make xcheck``): control outputs known from the third edge after reset, ID 0x53540003.
+- Floorplan check on the final database (``make check_final``): all passed; 45.40 % routed utilization (target 45.0 %, tolerance 0.5 points), keep-out 523.9 x 525.0 um (4.01 %) with no cells and no met1 to met3 shapes, 233 of 233 pins on their sides, nine macros in their rows, signals on met1 to met4.
+- Hand-off views (``make views``, 101 s): written to build/stx/views/.
 
 Layout picture: ``runs/release_eighth.png`` (``flow/picture.tcl`` on the final database).

@@ -26,10 +26,10 @@ The base database is for engineering samples; the production stepping's database
 | Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes; flow count 0 pins over 1.0 ns after finish | sign-off electrical passes |
 | Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 128.4 ps at tt; mean latency 4.069 ns (clk_core) and 4.259 ns (clk_ctrl) at ss; port registers within 0.416 ns; skew 0.710 ns | frozen; sign-off clocks passed |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
-| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2 (goal passes) | frozen |
-| Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 % (floorplan check of the seventh run; same floorplan) | frozen |
+| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2 (goal passes); 45.40 % routed (floorplan check passes) | frozen |
+| Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes (floorplan check on the final database) | frozen |
 | Cells | about 37,000 (estimate) | 79,696 after synthesis; 86,649 placed standard cells after routing | 86,467 + 225 added, 164 resized (sixth run) |
-| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl; each scan input behind two delay cells | chains unchanged |
+| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl, each scan input behind two delay cells; all eight flushed on the final netlist | chains unchanged |
 | DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean (sixth run) |
 | RTL against netlist | proved | sign-off rtl passes (351 of 33,832 compare points, multiplier products, rest on random cycles) | failed on the sixth run (the window array's widened words, fixed in 3db8735) |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
