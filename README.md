@@ -64,7 +64,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
-It passed in 3,423 s in a clean clone with an empty HOME on commit 3db8735, with a whole `make signoff` running beside it. Of the files that `make ci` reads, later commits change only `flow/scan.tcl`, and `make ci_scan` of 4ce1720 passed in that clone with an empty HOME (1,024 s, its earlier stages kept, since their inputs are unchanged); alone on the machine it took 2,810 s on e23fa97, 2,128 s of that global placement, whose timing-driven repair uses the calibrated wire values.
+It passed in 3,423 s in a clean clone with an empty HOME on commit 3db8735, with a whole `make signoff` running beside it. Of the flow scripts that `make ci` runs, later commits change only `flow/scan.tcl` (the pending list, which its sign-off steps read, was emptied; it held no row for their checks), and `make ci_scan` of 4ce1720 passed in that clone with an empty HOME (1,024 s, its earlier stages kept, since their inputs are unchanged); alone on the machine it took 2,810 s on e23fa97, 2,128 s of that global placement, whose timing-driven repair uses the calibrated wire values.
 
 Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make views` (or `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) writes the hand-off views to `build/stx/views/`, and `make eco_views` those of the ECO database to `build/stx/eco/views/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF for both corners and the SDC.
