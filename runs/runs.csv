@@ -17,3 +17,4 @@ eco_first,ECO on release_fifth's final database (flow/eco.tcl of dff35f4),SIGNOF
 eco_second,ECO on release_sixth's final database (dff35f4),SIGNOFF FAIL (stx_eco; rtl and slack),0.702 (sign-off),0.000 (sign-off),-0.102 (sign-off; tt; one endpoint),0,1 router marker (met3 spacing at the keep-out edge); sign-off DRC clean,699587 (sign-off cell area),n/a,86467 + 225 added (389 changed; 0.45 %)
 release_seventh,3db8735 (clean clone; make ci beside it until 21:37),SIGNOFF FAIL,0.628 (sign-off),0.000 (finish),-0.010 (sign-off; ff; one SCD endpoint),0,6 router markers (met4 spacing at the keep-out's east edge); sign-off DRC 24 at clk_core's root buffer (flipped row),694051 (sign-off cell area),45.36 routed (floorplan check),86443 (placed cells)
 release_eighth,"7e060ab (tree on; synthesis to placement from release_seventh and scan from 3845e3c, same inputs)",SIGNOFF PASS,0.603 (sign-off),0.000 (sign-off),0.031 (sign-off; ff),0,0 router violations; sign-off DRC clean,696848 (sign-off cell area),43.52 over the core (sign-off); routed figure in check_final,86649 (placed cells)
+eco_third,ECO on release_eighth's final database (7e060ab),SIGNOFF PASS (stx_eco),0.618 (sign-off),0.000 (sign-off),0.024 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,697441 (sign-off cell area),n/a,86649 + 23 added (101 changed; 0.12 %)
