@@ -7,36 +7,39 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 ![Routed layout of the eighth make signoff run (7e060ab): DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_eighth.png)
 
-**State: stx (base database) SIGNOFF PASS; the production stepping's database not yet judged on it; release 1.0 not declared.**
+**State: stx (base database) SIGNOFF PASS and stx_eco (production stepping) SIGNOFF PASS, in one `make signoff` of commit 7e060ab; release 1.0 not declared.**
 RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
-The eighth `make signoff` (runs/release_eighth.rst) ends in **SIGNOFF PASS stx** on the tree of commit 7e060ab: 28 checks pass, among them setup (+0.603 ns at ss), hold at ss, tt and ff in both modes (+0.031 ns at ff), clock pin slew (128.4 ps at tt), port-register skew (0.416 ns), electrical, antennas, DRC, LVS, routing, grid, IR drop, the register proof against the RTL, equivalence, gate-level simulation, coverage and mutants.
-That run took synthesis to placement from the seventh run (runs/release_seventh.rst, a clean clone of 3db8735 with an empty build folder) and its scan stage from 3845e3c, all on the same input files; a whole `make signoff` of 7e060ab from an empty build folder has not been run.
-The production stepping's ECO on the eighth run's database is running at the time of this commit; the ECO figures below are from the sixth run's database (runs/eco_second.rst) until it lands.
-`signoff/pending` is empty.
+The eighth `make signoff` (runs/release_eighth.rst) ends in **SIGNOFF PASS stx** on the tree of 7e060ab: 28 checks pass, among them setup (+0.603 ns at ss), hold at ss, tt and ff in both modes (+0.031 ns at ff), clock pin slew (128.4 ps at tt), port-register skew (0.416 ns), electrical, antennas, DRC, LVS, routing, grid, IR drop, the register proof against the RTL, equivalence, gate-level simulation, coverage and mutants; the scan shift simulation, the four-state check and the floorplan check pass on its final database.
+The same run's production-stepping ECO (runs/eco_third.rst) changed 101 of 86,649 cells (0.12 %) and ends in **SIGNOFF PASS stx_eco** (29 checks, frozen and rtl among them).
+`runs/signoff.csv` is that run's record for both, and `signoff/pending` is empty.
+
+Open:
+- That run took synthesis to placement from the seventh run (runs/release_seventh.rst, a clean clone of 3db8735 with an empty build folder) and its scan stage from 3845e3c, all on the same input files; a whole `make signoff` of 7e060ab from an empty build folder, the condition for release 1.0, has not been run.
+- `signoff run signoff/stx.toml --release` on the same database failed on rtl alone: at the 100 conflicts that its proof used there (3,000 in the passing run), 11 flops that synthesis left unnamed (`cell_*`) or merged across units found no partner and 1,189 registers went unproved. Keeping every flop's name in synthesis is the fix; it needs a new run. `--release` on stx_eco was not run.
 
 ## Targets and results
 
 Figures are from the run named, on the commit given. "Sign-off" figures are the `signoff` command's own.
 The base database is for engineering samples; the production stepping's database is the ECO on it.
 
-| Target | Specification | Base database (eighth run, 7e060ab) | Production stepping (ECO on the sixth run, dff35f4) |
+| Target | Specification | Base database (eighth run, 7e060ab) | Production stepping (ECO on the eighth run, 7e060ab) |
 |---|---|---|---|
-| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.603 ns | sign-off worst setup slack +0.702 ns |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.319 ns (ss), +0.100 ns (tt), +0.031 ns (ff), both modes | -0.102 ns (tt) on scan_in[6] into chain 6 (fixed in the base since 3db8735) |
-| Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes; flow count 0 pins over 1.0 ns after finish | sign-off electrical passes |
-| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 128.4 ps at tt; mean latency 4.069 ns (clk_core) and 4.259 ns (clk_ctrl) at ss; port registers within 0.416 ns; skew 0.710 ns | frozen; sign-off clocks passed |
+| clk_core period, slow corner | 12.66 ns | sign-off worst setup slack +0.603 ns | sign-off worst setup slack +0.618 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.319 ns (ss), +0.100 ns (tt), +0.031 ns (ff), both modes | +0.275 ns (ss), +0.086 ns (tt), +0.024 ns (ff), both modes, with 60 ps |
+| Maximum transition | 1.5 ns base, 1.0 ns stepping | sign-off electrical passes; flow count 0 pins over 1.0 ns after finish | sign-off electrical passes (1.0 ns on core nets); flow count 0 pins over 1.0 ns |
+| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 128.4 ps at tt; mean latency 4.069 ns (clk_core) and 4.259 ns (clk_ctrl) at ss; port registers within 0.416 ns; skew 0.710 ns | frozen (sign-off frozen 8 of 8); clock pin slew 128.5 ps at tt |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
 | Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,704.64 x 1,852.32 um, 6.862 mm2 (goal passes); 45.40 % routed (floorplan check passes) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 523.9 x 525.0 um, 4.01 %, no cells, no met1-met3 shapes (floorplan check on the final database) | frozen |
-| Cells | about 37,000 (estimate) | 79,696 after synthesis; 86,649 placed standard cells after routing | 86,467 + 225 added, 164 resized (sixth run) |
-| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl, each scan input behind two delay cells; all eight flushed on the final netlist | chains unchanged |
-| DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean (sixth run) |
-| RTL against netlist | proved | sign-off rtl passes (351 of 33,832 compare points, multiplier products, rest on random cycles) | failed on the sixth run (the window array's widened words, fixed in 3db8735) |
+| Cells | about 37,000 (estimate) | 79,696 after synthesis; 86,649 placed standard cells after routing | 86,649 + 23 added, 78 resized |
+| Scan | eight chains, none changing clock | 7 x 1,516-1,517 flops on clk_core, 250 on clk_ctrl, each scan input behind two delay cells; all eight flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
+| DRC, LVS, antennas | SIGNOFF PASS | all clean | all clean |
+| RTL against netlist | proved | sign-off rtl passes (351 of 33,832 compare points, multiplier products, rest on random cycles); the `--release` run of the same database failed it at 100 conflicts (11 flops without a partner) | sign-off rtl passes |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20) | same RTL |
-| Power | | 137.7 mW (sign-off estimate; SRAMs from their Liberty) | 137.6 mW (sixth run) |
-| Static IR drop | 3 % per rail | 0.034 % (vssd1), 0.032 % (vccd1) | passed |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 0 instances; hold buffers 0.49 % of cell area | 389 instances, 0.45 %; hold buffers 0.56 % (sixth run) |
+| Power | | 137.7 mW (sign-off estimate; SRAMs from their Liberty) | 137.8 mW |
+| Static IR drop | 3 % per rail | 0.034 % (vssd1), 0.032 % (vccd1) | 0.034 % |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 0 instances; hold buffers 0.49 % of cell area | 101 instances, 0.12 % (sign-off's own count 0.133 %); hold buffers 0.50 % of cell area |
 
 ## Layout of the repository
 
