@@ -35,9 +35,12 @@ tee -o $reports/synth_units.txt ls
 # without widening. opt_mem_widen would otherwise store two entries in one word, so that the
 # netlist's flops (entry_gr[0..12], 34 bits) no longer matched the RTL's registers
 # (entry_gr[0..24], 17 bits) in the sign-off comparison with the RTL.
+# -nordff leaves the lanes' select_top_* registers as flops of their own: memory_dff would fold
+# them into the array's read ports, and the three lanes' equal ports then became one, so that
+# lanes 1 and 2 had no registers of their own in the netlist.
 yosys proc
 opt_clean
-memory -nowiden stx_window*
+memory -nowiden -nordff stx_window*
 
 # The trailer's record type bits are written with a constant and never reset, so opt_dff
 # would fold the written-1 bit into a constant on the strength of its undefined start value.
@@ -45,9 +48,46 @@ memory -nowiden stx_window*
 # register starts from 0 in synthesis, which keeps it a flop as in the RTL.
 setattr -set init 64'd0 stx_merge*/w:cmd_trailer
 
-# Generic synthesis
-synth -top stx -booth -noabc -extra-map +/choices/kogge-stone.v
-opt -purge
+# Generic synthesis: the steps of Yosys's synth script (-booth -noabc, Kogge-Stone adders),
+# written out so that every register of the RTL stays a flop of its own, under its RTL name
+# and encoding, for the sign-off comparison with the RTL. With the stock script that
+# comparison depended on the proof effort to pair renamed and merged registers (it failed at
+# 100 conflicts and passed at 3,000 on the same netlist):
+# - every opt step takes -keepdc, under which opt_merge leaves flops without a start value
+#   apart; otherwise equal registers became one (prefix.sky into the upper bits of
+#   prefix.disparity, and the memories' read_pending flags into others);
+# - memory -nordff keeps read registers out of the read ports; otherwise memory_map rebuilt
+#   them as unnamed flops (seven in axis_out, two in dp_best);
+# - no fsm pass, so state machines keep the RTL's encoding.
+hierarchy -check -top stx
+check
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+hierarchy -check
+check
+opt -purge -keepdc
+# Flops whose next state is a constant from reset on still become that constant, as they did
+# under the stock script: the low response bits, whose constant outputs the sign-off
+# configuration lists. opt_dff merges nothing.
+opt_dff
+opt_clean -purge
 
 # Flops
 # Only plain D flops are allowed so that each one has a scan twin (sdfxtp) for the later swap.
