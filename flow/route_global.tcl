@@ -18,6 +18,76 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.10
 global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
 
+# SRAM read stubs
+# Each used SRAM dout pin drives only the kept buffer that placement puts 5 um outside it. Repair
+# can mend neither end of such a stub, so the stubs are kept out of it as their buffers are: in the
+# whole run of 295b192 global routing sent one stub (merge.parent_low.macro/dout0[3], 9 um from its
+# buffer) 172 um round the crowded cells at the macro's edge while it removed overflow, and
+# repair_design then stopped on it (RSZ-3006, the kept buffer bars a buffer in front of it).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set read_stubs {}
+foreach inst [$block getInsts] {
+  if {[string match sram_read_buffer_* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    $net setDoNotTouch 1
+    lappend read_stubs $net
+  }
+}
+puts "SRAM read stubs kept out of repair: [llength $read_stubs]"
+
+# Such a stub's guides are replaced, after the last global routing, by one box over both pins and
+# a global routing cell round them on every layer up to met4, so that the detailed router joins
+# the pins directly: the 172 um route would load the dout pin with about 32 fF against the 27.6 fF
+# at the top of the SRAM's tables.
+proc direct_read_stubs {stubs} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set margin [expr {round(7.0 * $dbu)}]
+  set count 0
+  foreach net $stubs {
+    set pins [odb::Rect]
+    set first 1
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$first} {
+        $pins init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set first 0
+      } else {
+        $pins merge $box
+      }
+    }
+    set guides [odb::Rect]
+    set first 1
+    foreach guide [$net getGuides] {
+      if {$first} {
+        set box [$guide getBox]
+        $guides init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        set first 0
+      } else {
+        $guides merge [$guide getBox]
+      }
+    }
+    if {$first || ([$guides dx] <= [$pins dx] + 4 * $margin && [$guides dy] <= [$pins dy] + 4 * $margin)} {
+      continue
+    }
+    puts "direct guides for [$net getName]: guides span [expr {[$guides dx] / $dbu}] x [expr {[$guides dy] / $dbu}] um, pins [expr {[$pins dx] / $dbu}] x [expr {[$pins dy] / $dbu}] um"
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set box [odb::Rect]
+    $box init [expr {[$pins xMin] - $margin}] [expr {[$pins yMin] - $margin}] \
+      [expr {[$pins xMax] + $margin}] [expr {[$pins yMax] + $margin}]
+    foreach name {li1 met1 met2 met3 met4} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer $box false
+    }
+    incr count
+  }
+  puts "SRAM read stubs given direct guides: $count"
+}
+
 # Repair at global route
 # Setup at global route came out 1 to 2.5 ns worse than the placement estimate at the slow corner,
 # mostly in long nets of the DP, so both repairs run again on the routed parasitics.
@@ -79,6 +149,10 @@ global_connect
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 legalize
+direct_read_stubs $read_stubs
+foreach net $read_stubs {
+  $net setDoNotTouch 0
+}
 check_antennas -report_file $reports/route_antenna_global.txt
 global_connect
 
