@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM read stubs kept out of repair: [llength $read_stubs]"
+# The antenna repair may put a diode on a detoured stub, so the flags are off while it runs
+# (ODB-0373 otherwise).
+proc read_stubs_kept {stubs flag} {
+  foreach net $stubs {
+    $net setDoNotTouch $flag
+  }
+}
 
 # Such a stub's guides are replaced, after the last global routing, by one box over both pins and
 # a global routing cell round them on every layer up to met4, so that the detailed router joins
@@ -130,7 +137,9 @@ legalize
 # The margin leaves room for the detailed routes, which come out longer than the global ones.
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
 # The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
+read_stubs_kept $read_stubs 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+read_stubs_kept $read_stubs 1
 global_connect
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
@@ -142,7 +151,9 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
 legalize
+read_stubs_kept $read_stubs 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+read_stubs_kept $read_stubs 1
 global_connect
 # The second round of diodes left one net at 1.57 ns against the 1.5 ns limit (backtrack, nine
 # diodes) and one pin over its capacitance limit, so slew and capacitance are repaired once more.
@@ -150,9 +161,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 legalize
 direct_read_stubs $read_stubs
-foreach net $read_stubs {
-  $net setDoNotTouch 0
-}
+read_stubs_kept $read_stubs 0
 check_antennas -report_file $reports/route_antenna_global.txt
 global_connect
 
