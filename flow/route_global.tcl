@@ -147,8 +147,12 @@ repair_design -slew_margin $slew_margin -cap_margin 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 # The hold margin covers the change from global-route estimates to extracted wires: with 30 ps,
-# dp_best.entry[2].value[28]_reg/SCD came out 10 ps short at ff in the seventh run.
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 25
+# dp_best.entry[2].value[28]_reg/SCD came out 10 ps short at ff in the seventh run. With 60 ps the
+# worst hold slack at ff fell from +0.061 ns at global route to +0.031 ns extracted in the eighth
+# run, and from +0.060 to -0.005 ns in the run of 28c8f3d (dp_best.entry[7].value[19]_reg/SCD,
+# straight from the Q of the flop before it in its chain, with 263 ps of clock skew between them),
+# so the margin is 100 ps.
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
 legalize
 read_stubs_kept $read_stubs 0
