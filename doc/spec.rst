@@ -415,7 +415,7 @@ We take core nets to be every net of the block, its port nets inside the outline
 Its ECO may change at most 3% of the instances, counted as the standard cells that it adds, removes, resizes or moves, over the standard cells of the base database without taps and filler (about 85,000 at three lanes, so about 2,500).
 The base flow leaves it little to do.
 Slew and capacitance are repaired to 45% below the 1.5 ns limit, which is 0.825 ns, because the routed wires read up to 20% slower than the global-route estimate: with a margin of 35% (0.975 ns) the four-lane run still had 92 nets, with 3,908 pins, between 1.0 and 1.2 ns after extraction.
-Hold is repaired with 30 ps above the base uncertainty in both modes, 10 ps more than the stepping adds, so only endpoints that routing moves by more than 10 ps need a buffer.
+Hold is repaired with 30 ps above the base uncertainty in both modes after the clock tree, and with 100 ps at global route, because the extracted routed database reads less hold slack than the global-route estimate: 30 ps less in the eighth run and 65 ps less in the run of 28c8f3d, on scan paths straight from one flop's Q to the next flop's SCD. The stepping's 20 ps then needs a buffer only where routing takes more than 80 ps from an endpoint.
 The flow's estimate after finish counts one instance for each endpoint with less than 20 ps of hold slack and one for each net with a pin over 1.0 ns, and the hold buffers that the ECO adds must keep all hold buffers under 8% of the cell area.
 
 RTL freeze
