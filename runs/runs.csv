@@ -18,3 +18,5 @@ eco_second,ECO on release_sixth's final database (dff35f4),SIGNOFF FAIL (stx_eco
 release_seventh,3db8735 (clean clone; make ci beside it until 21:37),SIGNOFF FAIL,0.628 (sign-off),0.000 (finish),-0.010 (sign-off; ff; one SCD endpoint),0,6 router markers (met4 spacing at the keep-out's east edge); sign-off DRC 24 at clk_core's root buffer (flipped row),694051 (sign-off cell area),45.36 routed (floorplan check),86443 (placed cells)
 release_eighth,"7e060ab (tree on; synthesis to placement from release_seventh and scan from 3845e3c, same inputs)",SIGNOFF PASS,0.603 (sign-off),0.000 (sign-off),0.031 (sign-off; ff),0,0 router violations; sign-off DRC clean,696848 (sign-off cell area),43.52 over the core (sign-off); routed figure in check_final,86649 (placed cells)
 eco_third,ECO on release_eighth's final database (7e060ab),SIGNOFF PASS (stx_eco),0.618 (sign-off),0.000 (sign-off),0.024 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,697441 (sign-off cell area),n/a,86649 + 23 added (101 changed; 0.12 %)
+release_ninth,"28c8f3d (clean clone, empty build; synthesis to the tree on 295b192, same inputs)",SIGNOFF FAIL (slack: one hold endpoint),0.544 (sign-off),0.000 (sign-off),-0.005 (sign-off; ff; one SCD endpoint),0,0 router violations; sign-off DRC clean,702960 (sign-off cell area),45.50 routed (floorplan check),86496 (placed cells)
+eco_fourth,ECO on release_ninth's final database (28c8f3d),SIGNOFF FAIL (stx_eco: electrical; 11 pins over 1.0 ns),0.682 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,703883 (sign-off cell area),n/a,86496 + 62 added (147 changed; 0.17 %)
