@@ -20,3 +20,4 @@ release_eighth,"7e060ab (tree on; synthesis to placement from release_seventh an
 eco_third,ECO on release_eighth's final database (7e060ab),SIGNOFF PASS (stx_eco),0.618 (sign-off),0.000 (sign-off),0.024 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,697441 (sign-off cell area),n/a,86649 + 23 added (101 changed; 0.12 %)
 release_ninth,"28c8f3d (clean clone, empty build; synthesis to the tree on 295b192, same inputs)",SIGNOFF FAIL (slack: one hold endpoint),0.544 (sign-off),0.000 (sign-off),-0.005 (sign-off; ff; one SCD endpoint),0,0 router violations; sign-off DRC clean,702960 (sign-off cell area),45.50 routed (floorplan check),86496 (placed cells)
 eco_fourth,ECO on release_ninth's final database (28c8f3d),SIGNOFF FAIL (stx_eco: electrical; 11 pins over 1.0 ns),0.682 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,703883 (sign-off cell area),n/a,86496 + 62 added (147 changed; 0.17 %)
+release_tenth,"a1f720a (clean clone, empty build; checkout fast-forwarded from 28c8f3d before global routing)",SIGNOFF PASS (stx); floorplan check fails (45.53 %),0.505 (sign-off),0.000 (sign-off),0.040 (sign-off; ff),0,0 router violations; sign-off DRC clean,704615 (sign-off cell area),45.53 routed (floorplan check; limit 45.5),86689 (placed cells)
