@@ -40,10 +40,11 @@ set row_height 2.72
 set site_width 0.46
 # Placement growth through repair, measured at the first placement of the real netlist.
 set place_growth 1.00
-# The clock trees, hold buffers and antenna diodes add cells after placement, 0.86 points of
-# utilization on the first run to global route. The outline leaves room for them, so that the
-# routed layout comes out at the target.
-set late_growth 0.009
+# The clock trees, hold buffers and antenna diodes add cells after placement: the routed layout
+# came out 1.41 and 1.44 points of utilization above the planned placement figure in the ninth
+# and tenth runs (45.53 % routed against 44.09 % planned in the tenth, where 0.9 points had been
+# allowed). The outline leaves room for them, so that the routed layout comes out at the target.
+set late_growth 0.0145
 
 # Macros
 # Global routing cells are 6.9 um square from the die origin. A macro top edge 0.8 um above a
