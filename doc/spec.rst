@@ -398,11 +398,11 @@ The limit is ``256 * 8 + 64 = 2,112`` cycles, so both pairs' frames take at most
 Outline.
 The nine macros take 2,116,838 um2.
 The first synthesis at three lanes gave 619,920 um2 of standard cells after the scan flop swap.
-The clock trees, hold buffers and antenna diodes then add about 55,000 um2, which was 0.86 points of utilization from placement to global route on the first routed run, so the outline is sized for 44.1% at placement and 45% once routed.
-The core less the keep-out is therefore ``(2,116,838 + 619,920 + taps) / 0.441``, and with the keep-out of 4% of the outline added the die comes out at 3,704.64 x 1,852.32 um (6.862 mm2), a 2:1 rectangle with the core 20 um inside it.
+The clock trees, hold buffers, antenna diodes and repair then add cells after placement: the routed layout came out 1.41 and 1.44 points of utilization above the planned placement figure in the ninth and tenth whole runs (0.86 points from placement to global route on the first routed run), so the outline is sized for 43.55% at placement and 45% once routed.
+The core less the keep-out is therefore ``(2,116,838 + 620,685 + taps) / 0.4355`` (620,685 um2 after the scan swap once synthesis kept every register), and with the keep-out of 4% of the outline added the die comes out at 3,726.40 x 1,863.20 um (6.943 mm2, floorplan of the working tree before the eleventh run), a 2:1 rectangle with the core 20 um inside it.
 The macros are most of the area, so the outline moves little with the lane count (3,748 x 1,874 um at four lanes).
-The keep-out is then a 524 um square (4.00%), centred a third of the die width in from the west edge and at half height.
-The floorplan check holds a placed database to 44.1% and a routed one to 45%, each within half a point.
+The keep-out is then a 527 um square (4.00%), centred a third of the die width in from the west edge and at half height.
+The floorplan check holds a placed database to 43.55% and a routed one to 45%, each within half a point.
 
 Timing.
 At the slow corner a path between registers has ``12.66 - 0.38 = 12.28 ns`` before derates, and the 5% late derate and the flop's setup (about 0.45 ns for sdfxtp) leave about 11.2 ns of logic and wire.
@@ -415,6 +415,7 @@ We take core nets to be every net of the block, its port nets inside the outline
 Its ECO may change at most 3% of the instances, counted as the standard cells that it adds, removes, resizes or moves, over the standard cells of the base database without taps and filler (about 85,000 at three lanes, so about 2,500).
 The base flow leaves it little to do.
 Slew and capacitance are repaired to 45% below the 1.5 ns limit, which is 0.825 ns, because the routed wires read up to 20% slower than the global-route estimate: with a margin of 35% (0.975 ns) the four-lane run still had 92 nets, with 3,908 pins, between 1.0 and 1.2 ns after extraction.
+A constant that one unit ties at its output reaches the next unit through buffers and inverters, because synthesis maps each unit apart; the flow's timing gives such nets no slew and its repair passes over them, while sign-off measures them (1.29 ns at ss on merge's ``stixel_record[63]`` inside axis_out in the ninth run, before and after its ECO). Global routing and the ECO therefore give each buffer or inverter that drives such a net the size-4 cell of its family.
 Hold is repaired with 30 ps above the base uncertainty in both modes after the clock tree, and with 100 ps at global route, because the extracted routed database reads less hold slack than the global-route estimate: 30 ps less in the eighth run and 65 ps less in the run of 28c8f3d, on scan paths straight from one flop's Q to the next flop's SCD. The stepping's 20 ps then needs a buffer only where routing takes more than 80 ps from an endpoint.
 The flow's estimate after finish counts one instance for each endpoint with less than 20 ps of hold slack and one for each net with a pin over 1.0 ns, and the hold buffers that the ECO adds must keep all hold buffers under 8% of the cell area.
 

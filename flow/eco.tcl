@@ -193,6 +193,7 @@ if {$pass eq "report"} {
 
 # Repair settings
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] constant_nets.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -243,6 +244,7 @@ if {$pass eq "func"} {
   unset_case_analysis $test_pins
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
+  size_constant_drivers
 }
 
 # Hold repair

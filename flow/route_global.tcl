@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] constant_nets.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 # conb_1 beside some cells breaks npc.2 in the GDS.
@@ -131,6 +132,7 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $slew_margin -cap_margin 20
 set_case_analysis 0 $test_ports
+size_constant_drivers
 legalize
 
 # Antennas
