@@ -399,9 +399,9 @@ Outline.
 The nine macros take 2,116,838 um2.
 The first synthesis at three lanes gave 619,920 um2 of standard cells after the scan flop swap.
 The clock trees, hold buffers, antenna diodes and repair then add cells after placement: the routed layout came out 1.41 and 1.44 points of utilization above the planned placement figure in the ninth and tenth whole runs (0.86 points from placement to global route on the first routed run), so the outline is sized for 43.55% at placement and 45% once routed.
-The core less the keep-out is therefore ``(2,116,838 + 620,685 + taps) / 0.4355`` (620,685 um2 after the scan swap once synthesis kept every register), and with the keep-out of 4% of the outline added the die comes out at 3,726.40 x 1,863.20 um (6.943 mm2, floorplan of the working tree before the eleventh run), a 2:1 rectangle with the core 20 um inside it.
+The core less the keep-out is therefore ``(2,116,838 + 620,685 + taps) / 0.4355`` (620,685 um2 after the scan swap once synthesis kept every register), and with the keep-out of 4% of the outline added the die comes out at 3,726.40 x 1,863.20 um. The north macros' top edges snap down to the routing grid, and the strip above them must stay under 1.5 um for the met4 straps (at 5.24 um pdngen failed), so the floorplan adds one row: the die is 3,731.84 x 1,865.92 um (6.963 mm2, planned at 43.47% placed and 44.92% routed; make synth floorplan pdn before the eleventh run), a 2:1 rectangle with the core 20 um inside it.
 The macros are most of the area, so the outline moves little with the lane count (3,748 x 1,874 um at four lanes).
-The keep-out is then a 527 um square (4.00%), centred a third of the die width in from the west edge and at half height.
+The keep-out is then a 528 um square (4.00%), centred a third of the die width in from the west edge and at half height.
 The floorplan check holds a placed database to 43.55% and a routed one to 45%, each within half a point.
 
 Timing.

@@ -82,6 +82,14 @@ set core_bottom [expr {ceil($core_inset / $row_height) * $row_height}]
 set core_left [expr {ceil($core_inset / $site_width) * $site_width}]
 set rows [expr {int(round(($high - 2 * $core_bottom) / $row_height))}]
 set core_top [expr {$core_bottom + $rows * $row_height}]
+# The north macros' top edges snap down to the routing grid (see Macro rows), and the strip left
+# above them must stay narrow: with 5.24 um, at a core top of 1,841.44 um, pdngen found no room
+# for the met4 straps in it (PDN-0179), while 1.26 um had served. Rows are added until the strip
+# is under 1.5 um, which lowers utilization a little.
+while {fmod($core_top - $macro_top_offset, $gcell) > 1.5} {
+  incr rows
+  set core_top [expr {$core_bottom + $rows * $row_height}]
+}
 set die_height [expr {$core_top + $core_bottom}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_right [expr {$core_left + floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
