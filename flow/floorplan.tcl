@@ -141,6 +141,20 @@ proc grid_top {limit} {
   return [expr {round(($limit - $above) * 200) / 200.0}]
 }
 set step [expr {ceil($macro_gap / $site_width) * $site_width}]
+# Each macro's west edge lies on a met4 track, so that its pins keep one offset from the tracks
+# wherever the row moves. The tenth run routed cleanly with every macro but one so placed; the
+# whole run of 023cebc, whose wider core moved the north row by 59 sites, half a met4 pitch, left
+# a met4 spacing violation at merge.list[1]'s dout0[15] that five rounds of routing kept.
+set met4_grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer met4]]
+set met4_xs [$met4_grid getGridX]
+set met4_origin [expr {[lindex $met4_xs 0] / double($dbu)}]
+set met4_pitch [expr {([lindex $met4_xs 1] - [lindex $met4_xs 0]) / double($dbu)}]
+proc on_met4_track {x direction} {
+  global met4_origin met4_pitch
+  set tracks [expr {($x - $met4_origin) / $met4_pitch}]
+  set tracks [expr {$direction eq "east" ? ceil($tracks - 1e-6) : floor($tracks + 1e-6)}]
+  return [expr {round(($met4_origin + $tracks * $met4_pitch) * 1000) / 1000.0}]
+}
 
 # South row
 # Mirrored, so that port 0 on the bottom edge of the macro faces the central band.
@@ -150,6 +164,7 @@ foreach {name master pattern} $south_row {
   set inst [find_macro $master $pattern]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [on_met4_track $x east]
   set top [grid_top [expr {$core_bottom + $height + $gcell - 0.005}]]
   set y [expr {$top - $height}]
   $inst setOrient MX
@@ -179,7 +194,7 @@ foreach entry $east_first {
   set inst [find_macro $master $pattern]
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set x [expr {$x - ceil($width / $site_width) * $site_width}]
+  set x [on_met4_track [expr {$x - ceil($width / $site_width) * $site_width}] west]
   set top [grid_top $core_top]
   set y [expr {$top - $height}]
   $inst setOrient R0
