@@ -374,9 +374,11 @@ Floorplan
 The outline is a 2:1 rectangle sized for 45% utilization of the routed layout, counted as (standard cells, taps, diodes and macros) over (core area less the keep-out), with filler left out.
 The nine macros take 2.12 mm2.
 The monitor keep-out is a square of 4% of the outline, centred a third of the way in from the west edge at half height, with no cells and no met1 to met3 shapes.
+Signal nets may cross it on met4. Global routing charges nothing for a change of layer, so a guide can step from met4 down to met3 in a routing cell that the keep-out covers where the met3 edge to the cell outside is only partly covered; the first routing cell column whose centre lies inside the keep-out at each of its west and east edges therefore carries a met4 obstruction over the keep-out's height, made at global routing (in the whole run of 023cebc such a step left a short between a signal and the vssd1 strap inside the keep-out).
 
 Macros sit in two rows flush with the core's north and south edges, with port 0 facing the central band: the south row mirrored (MX), the north row upright (R0).
 The core is inset 20 um from the die for the port-1 tie-offs, and no macro comes within 60 um of the west or east core edge.
+Each macro's west edge lies on a met4 track, so that its pins keep one offset from the tracks wherever a row moves (the whole run of 023cebc moved the north row by half a met4 pitch and kept a met4 spacing violation at a stixel list's read pin).
 South row, west to east: profile, column bank 0, column bank 1, parents low, parents high.
 North row, at the east end: stixel list 0, stixel list 1, object table low, object table high.
 The north-west corner is kept for the AXI4-Lite pins and ``stx_regs``.

@@ -7,6 +7,7 @@ read_constraints
 
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] constant_nets.tcl]
+source [file join [file dirname [info script]] keepout_edges.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
 # conb_1 beside some cells breaks npc.2 in the GDS.
@@ -17,6 +18,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.10
+keepout_edge_obstructions
 global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
 
 # SRAM read stubs
