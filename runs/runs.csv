@@ -21,3 +21,5 @@ eco_third,ECO on release_eighth's final database (7e060ab),SIGNOFF PASS (stx_eco
 release_ninth,"28c8f3d (clean clone, empty build; synthesis to the tree on 295b192, same inputs)",SIGNOFF FAIL (slack: one hold endpoint),0.544 (sign-off),0.000 (sign-off),-0.005 (sign-off; ff; one SCD endpoint),0,0 router violations; sign-off DRC clean,702960 (sign-off cell area),45.50 routed (floorplan check),86496 (placed cells)
 eco_fourth,ECO on release_ninth's final database (28c8f3d),SIGNOFF FAIL (stx_eco: electrical; 11 pins over 1.0 ns),0.682 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),0,0 router violations; sign-off DRC clean,703883 (sign-off cell area),n/a,86496 + 62 added (147 changed; 0.17 %)
 release_tenth,"a1f720a (clean clone, empty build; checkout fast-forwarded from 28c8f3d before global routing)",SIGNOFF PASS (stx); floorplan check fails (45.53 %),0.505 (sign-off),0.000 (sign-off),0.040 (sign-off; ff),0,0 router violations; sign-off DRC clean,704615 (sign-off cell area),45.53 routed (floorplan check; limit 45.5),86689 (placed cells)
+release_eleventh,"023cebc (clean clone, empty build, one commit)",SIGNOFF FAIL (stx: routing; drc; lvs; one met4 short and one met4 spacing violation); floorplan check passes (44.86 %),0.075 (sign-off),0.000 (sign-off),0.034 (sign-off; ff),0,3 sign-off routing violations on 2 spots; 15 router markers,704026 (sign-off cell area),44.86 routed (floorplan check),86506 (standard cells without taps and fill)
+eco_fifth,ECO on release_eleventh's final database (023cebc),"SIGNOFF FAIL (stx_eco: routing; drc; lvs as the base; electrical open: irq port 1.027 ns)",0.484 (sign-off),0.000 (sign-off),0.032 (sign-off; ff; 60 ps),0,base's 2 spots remain,704591 (sign-off cell area),n/a,86506 + 24 added (98 changed; 0.11 %)
