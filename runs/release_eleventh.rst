@@ -155,5 +155,5 @@ Production stepping ECO on this run's final database
 - Changes: 98 of 86,506 standard cells (0.11 %; sign-off's own count eco_changed_pct 0.139 %, at most 3): 24 added (8 diodes, 4 delay cells, 12 buffers), 74 resized, none moved (``runs/eco_changes_fifth.csv``, written by flow/eco_changes.py from the two databases). Hold buffers 5,200 um2, 0.74 % of cell area (at most 8 %).
 - The ECO's own figures (eco_figures.txt): func setup at ss from +0.075 to +0.543 ns (its setup repair took the DP adder paths), hold at ff +0.032 ns in both modes with 60 ps; one pin over 1.0 ns before and after.
 - Sign-off (stx_eco.toml): setup +0.484 ns at ss; hold +0.032 ns at ff, +0.088 at tt, +0.198 at ss, both modes, with the stepping's 60 ps; frozen 8 of 8 (ports, pins, pin order, outline, clock tree, logic, met5, via4); goals pass (die 6.963 mm2, 2,048 cycles a column, 0.139 % changed).
-- Electrical: the constant net that failed the ninth run's ECO (1.29 ns) is gone; sign-off's worst slew inside the block at ss is 0.681 ns (a macro pin). **One pin misses: the irq output port at 1.027 ns at ss (limit 1.0) in both modes.** irq is driven by place6476 (buf_12, a placement repair buffer at x = 1,373 um, beside axis_out.irq_reg at x = 1,363 um) across 2.36 mm to its pin on the east edge at x = 3,731 um; neither the base flow's slew repair (target 0.825 ns) nor the ECO's (0.8 ns) buffered it, and why was not found in this session. The base passes at 1.5 ns.
+- Electrical: the constant net that failed the ninth run's ECO (1.29 ns) is gone; sign-off's worst slew inside the block at ss is 0.681 ns (a macro pin). **One pin misses: the irq output port at 1.027 ns at ss (limit 1.0) in both modes.** irq is driven by place6476 (buf_12, a placement repair buffer at x = 1,373 um, beside axis_out.irq_reg at x = 1,363 um) across 2.36 mm to its pin on the east edge at x = 3,731 um; neither the base flow's slew repair (target 0.825 ns) nor the ECO's (0.8 ns) buffered it. The output buffer that buffer_ports gives irq is already gone in the global placement database (timing-driven placement's repair removes buffers); the tenth run had the same arrangement (place6154, buf_12). Why the later repairs leave the net over their targets was not found; a candidate fix, not tried, is to place the port buffers at their pins and keep them. The base passes at 1.5 ns.
 - Routing, drc, lvs: the base's two spots are still there; the ECO rerouted prof_write_data[2], and it shorts to the same vssd1 strap at y = 855.1 um.

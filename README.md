@@ -18,7 +18,7 @@ RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specificati
 
 Open (signoff/pending):
 - stx and stx_eco routing, drc and lvs: the eleventh run's two spots; fixes committed, a whole run on them not yet made.
-- stx_eco electrical: the irq output port at 1.027 ns at ss, driven by one buf_12 across 2.36 mm; neither slew repair buffered it, cause not found.
+- stx_eco electrical: the irq output port at 1.027 ns at ss, driven by one buf_12 across 2.36 mm; its port buffer is removed by the repair in timing-driven global placement, and neither later slew repair buffered the net (why not was not found). Candidate fix, not tried: port buffers placed at their pins and kept.
 - Release 1.0 needs one whole `make signoff` of a single commit with both configurations passing, and `signoff run --release` on both.
 
 ## Targets and results
