@@ -75,6 +75,8 @@ Both sign-off and the router's last report (``route_drc.rpt``) name them:
 
 Neither fix has been through a whole run yet.
 
+Check of both fixes up to global routing (d5087e7): ``make route_global`` in a scratch clone, from the global placement of the ``make ci`` run on d5087e7 (the same stage with the same inputs), eight threads, on 2026-12-26 from 15:24. Placement: setup +0.954 ns at ss on estimates (this run: -0.120 ns). Tree: 189 + 4 hold buffers. Global routing: the two met4 obstructions (979.80 to 986.70 um and 1,504.20 to 1,511.10 um, over the keep-out's height), overflow 0 after the extra iterations, four constant-net drivers resized, 3,700 + 115 + 12 + 1 + 1 + 15 diodes, one hold buffer; after repair, setup +0.001 ns at ss and hold +0.093 ns at ff on estimates; and in the saved database no guide steps from met4 to met1-met3 in a routing cell centred inside the keep-out (this run's tree database: 20). Detailed routing, sign-off and the ECO were not run on it.
+
 Sign-off figures (``build/signoff/stx/report.json`` of the run)
 --------------------------------------------------------------
 

@@ -12,7 +12,7 @@ RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specificati
 
 - The eleventh `make signoff` ran from an empty build folder on one commit, 023cebc. Against the tenth run it sizes the outline for the measured late growth (3306af4, 1.45 points; die 3,731.84 x 1,865.92 um, 6.963 mm2, after one row more for the power grid in 023cebc), and gives the drivers of constant nets that cross units a size-4 cell (935c173). stx: 26 checks pass, among them setup (+0.075 ns at ss), hold (+0.034 ns at ff, both modes), clock pin slew (118.0 ps at tt), port-register skew (0.226 ns), electrical, antennas, grid, IR drop, rtl, equiv, gatesim, coverage and mutants; **routing, drc and lvs fail** on one met4 short inside the keep-out's west edge (prof_write_data[2] to vssd1) and one met4 spacing violation at a north SRAM read pin (net10888). The project's own checks all pass on its final database: the floorplan check (44.86 % routed against 45.0 % +/- 0.5), the scan shift simulation (eight chains) and the four-state reset check.
 - Its ECO changed 98 of 86,506 cells (0.11 %) and ends in **SIGNOFF FAIL stx_eco**: the base's two spots, and the irq port at 1.027 ns against the stepping's 1.0 ns (electrical, listed in signoff/pending); the constant net of the ninth run's ECO is gone (worst inside the block 0.681 ns). Setup +0.484 ns, hold +0.032 ns at ff with 60 ps, frozen 8 of 8.
-- Causes and fixes, from the run's reports and a global route of its tree database: the keep-out short came from a global-route guide that stepped from met4 to met3 inside the keep-out, where the detailed router has no met3; the global route showed 20 such steps at the two edges and none with a met4 obstruction over the first routing cell column inside each edge (d5087e7, flow/keepout_edges.tcl). The spacing violation came with the north macro row moving half a met4 pitch with the wider core; every macro's west edge is now on a met4 track (0f0ad18). Neither is proven by a whole run.
+- Causes and fixes, from the run's reports and a global route of its tree database: the keep-out short came from a global-route guide that stepped from met4 to met3 inside the keep-out, where the detailed router has no met3; the global route showed 20 such steps at the two edges and none with a met4 obstruction over the first routing cell column inside each edge (d5087e7, flow/keepout_edges.tcl). The spacing violation came with the north macro row moving half a met4 pitch with the wider core; every macro's west edge is now on a met4 track (0f0ad18). A run of both fixes up to global routing (from make ci's global placement on d5087e7) gave overflow 0, no such step, setup +0.001 ns and hold +0.093 ns at ff on estimates after repair; neither fix is proven by detailed routing or a whole run.
 - The tenth `make signoff` (runs/release_tenth.rst, a1f720a) signed off stx (29 checks, setup +0.505 ns, hold +0.040 ns), but its routed utilization was 45.53 %, over the floorplan check's 45.5 %, which is why the outline changed. `signoff run --release` has not been run on the current synthesis.
 - `runs/signoff.csv` is the eleventh run's --record for stx and stx_eco.
 
