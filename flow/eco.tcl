@@ -239,9 +239,46 @@ global_route -start_incremental
 # and the scan enable tree, constant in either mode, switches between shift and capture.
 # A margin of 10% left 32 pins at 1.000 to 1.005 ns after extraction on the 4-lane database,
 # 25 of them on that tree, because the routes came out longer than the placement estimates.
+#
+# Output ports come first. repair_design does not buffer a wire whose load is an output port: in
+# the eleventh run's ECO the irq port kept 1.027 ns at ss (limit 1.0), driven by a buf_12 beside
+# axis_out.irq_reg 2.36 mm away, because the port buffer of global placement had been removed by
+# the timing repair there. Every output port whose rising or falling slew at the start of this pass
+# is over the repair target (the limit less the 20 % margin, 0.8 ns) therefore gets a buf_8 at its
+# pin, inside the core; the wire to that buffer is then an ordinary net, which repair_design
+# repeats. On the eleventh run's base this gave one port buffer and one repeater, and irq came
+# to 0.066 ns on placement estimates.
+proc buffer_far_ports {target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {10.0 * $dbu}]
+  set count 0
+  foreach port [get_ports -filter "direction == output" *] {
+    set slew 0.0
+    foreach prop {slew_max_rise slew_max_fall} {
+      set value [get_property $port $prop]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+      }
+    }
+    if {$slew <= $target} continue
+    set name [get_full_name $port]
+    set box [[$block findBTerm $name] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu)}]
+    puts [format "output port %s at %.3f ns: buffer at (%.1f, %.1f)" $name $slew $x $y]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $port -location [list $x $y] \
+      -buffer_name eco_port_[regsub -all {\W} $name _]
+    incr count
+  }
+  append_line $::figures "output ports buffered at their pins: $count"
+}
+
 if {$pass eq "func"} {
   set test_pins [get_ports {scan_en test_mode}]
   unset_case_analysis $test_pins
+  buffer_far_ports 0.8
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
   size_constant_drivers
