@@ -120,6 +120,7 @@ signoff: finish
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory mutant_proofs || status=1; \
 	$(MAKE) --no-print-directory eco eco_changes eco_views || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status
@@ -178,5 +179,13 @@ clean:
 .PHONY: xcheck
 xcheck:
 	python3 tests/xcheck/run.py
+
+# Equivalence proofs of the surviving control mutants
+# Kept out of make ci, whose machine is not required to have sby and yices.
+FORMAL_BUILD ?= $(dir $(BUILD))formal
+
+.PHONY: mutant_proofs
+mutant_proofs:
+	python3 tests/formal/run_proofs.py --build $(FORMAL_BUILD)
 
 include flow/eco.mk
