@@ -14,7 +14,8 @@
     tag_every_cycle <= tag_valid[0];
   end
 
-  // The internal reset follows the pin through the synchronizer, so it lasts at least two cycles.
+  // The interface holds the reset pin for 16 cycles and the synchronizer keeps that length, so a
+  // reset of two cycles or more is assumed.
   // SHORT_RESET drops that assumption for the negative control.
   always @(*) begin
     if (!started)
