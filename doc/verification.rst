@@ -125,7 +125,39 @@ Sign-off accepts at most twelve bench runs, so a run can play a second case afte
 The ``aborts`` run holds the sink low from before a one-beat aborted frame until the next frame's first column has been taken, so two trailers wait while that frame's stixels queue.
 
 At three lanes every mutant of the sign-off set is caught (30 of 30), and 16 of the 20 control mutants, with 3 proved equivalent by the tool.
-The four control survivors cannot change what the ports see, which we showed with k-induction proofs on scratch copies of the modules (not kept in the project): the state decode at ``stx_objacc.sv`` line 384 (two survivors) only reloads registers whose operands do not change before their last read, the extra ``root_slot`` updates in ``stx_merge.sv`` only happen while the value is unused or rewrite the value it holds (with the memory's ranks at most 10, as union by rank over 1,024 labels guarantees), and the stuck ``tag_valid`` stage in ``stx_backtrack.sv`` acts only during a reset, which any reset of two cycles or more clears, against the 16 cycles that the interface requires.
+The four control survivors cannot change what the ports see, and k-induction proofs show it.
+``make mutant_proofs`` runs them from ``tests/formal/`` and writes the results to ``build/formal/``.
+For each module, a copy of the unchanged RTL file is built in that folder with a block added before ``endmodule``.
+The block holds a shadow register that behaves as the mutant would and asserts that it equals the real register wherever that register is read.
+These are proofs of equivalence at the module's ports, not tests that kill the mutants.
+The SRAM macros are replaced by stubs that return any data, and every proof assumes reset in the first cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the proof shows
+     - Further assumptions
+     - Result
+   * - ``objacc.disparity_negative``, ``objacc.divisor``
+     - Loading the two registers in every cycle, not only in ``STATE_DIFFERENCE``, leaves the sign unchanged in ``STATE_ROUND`` and the divisor in ``STATE_DIVIDE`` and ``STATE_UPDATE``, where they are read.
+     - none
+     - PASS, 4.4 s
+   * - ``merge.root_slot``
+     - Applying the ``MERGE_JOIN`` update of ``root_slot`` in every state leaves it unchanged while a root is held on the stixel path.
+     - The parent memory returns the rank and slot last written for a root, and every rank is at most 10 (union by rank over 1,024 labels).
+     - PASS, 100.1 s
+   * - ``backtrack.tag_valid``
+     - Writing ``tag_valid[1]`` during reset as well leaves it unchanged outside reset.
+     - Reset lasts at least two cycles. The interface requires 16.
+     - PASS, 1.1 s
+
+Each module also has a negative control built from the same block, which must fail.
+The ``stx_objacc`` control checks the sign in ``STATE_DIFFERENCE``, the ``stx_merge`` control inverts the shadow's slot for a new root, and the ``stx_backtrack`` control drops the two-cycle reset assumption.
+The ``stx_merge`` control is a bounded check to depth 24, because in prove mode it ends in UNKNOWN whenever the induction step fails before the base case finds the counterexample.
+The target fails unless every proof ends in PASS and every control in FAIL on an assertion of its own block, so UNKNOWN, ERROR, a time-out or a missing status is a failure.
+The results above are from a run of ``make mutant_proofs`` from an empty build folder on the RTL frozen at 2e27f0d, which took 148 s and in which the three controls failed (1.0 s, 40.6 s and 0.8 s).
+``make signoff`` runs them as the last of its own checks, and ``make ci`` does not.
 
 Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
 The ``ctrl_reset`` case repeats the same register writes after the reset, so it cannot tell a core that samples its configuration at frame start from one that reads the live registers mid-frame.
