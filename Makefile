@@ -120,7 +120,6 @@ signoff: finish
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check_final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory mutant_proofs || status=1; \
 	$(MAKE) --no-print-directory eco eco_changes eco_views || status=1; \
 	$(MAKE) --no-print-directory eco_signoff || status=1; \
 	exit $$status

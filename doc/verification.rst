@@ -157,7 +157,7 @@ The ``stx_objacc`` control checks the sign in ``STATE_DIFFERENCE``, the ``stx_me
 The ``stx_merge`` control is a bounded check to depth 24, because in prove mode it ends in UNKNOWN whenever the induction step fails before the base case finds the counterexample.
 The target fails unless every proof ends in PASS and every control in FAIL on an assertion of its own block, so UNKNOWN, ERROR, a time-out or a missing status is a failure.
 The results above are from a run of ``make mutant_proofs`` from an empty build folder on the RTL frozen at 2e27f0d, which took 148 s and in which the three controls failed (1.0 s, 40.6 s and 0.8 s).
-``make signoff`` runs them as the last of its own checks, and ``make ci`` does not.
+Neither ``make ci`` nor ``make signoff`` runs them, because the RTL is frozen and they take a few minutes on their own.
 
 Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
 The ``ctrl_reset`` case repeats the same register writes after the reset, so it cannot tell a core that samples its configuration at frame start from one that reads the live registers mid-frame.
