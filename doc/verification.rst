@@ -142,21 +142,21 @@ The SRAM macros are replaced by stubs that return any data, and every proof assu
    * - ``objacc.disparity_negative``, ``objacc.divisor``
      - Loading the two registers in every cycle, not only in ``STATE_DIFFERENCE``, leaves the sign unchanged in ``STATE_ROUND`` and the divisor in ``STATE_DIVIDE`` and ``STATE_UPDATE``, where they are read.
      - none
-     - PASS, 4.4 s
+     - PASS, 2.9 s
    * - ``merge.root_slot``
      - Applying the ``MERGE_JOIN`` update of ``root_slot`` in every state leaves it unchanged while a root is held on the stixel path.
      - The parent memory returns the rank and slot last written for a root, and every rank is at most 10 (union by rank over 1,024 labels).
-     - PASS, 100.1 s
+     - PASS, 88.3 s
    * - ``backtrack.tag_valid``
      - Writing ``tag_valid[1]`` during reset as well leaves it unchanged outside reset.
      - Reset lasts at least two cycles. The interface requires 16.
-     - PASS, 1.1 s
+     - PASS, 2.9 s
 
 Each module also has a negative control built from the same block, which must fail.
 The ``stx_objacc`` control checks the sign in ``STATE_DIFFERENCE``, the ``stx_merge`` control inverts the shadow's slot for a new root, and the ``stx_backtrack`` control drops the two-cycle reset assumption.
 The ``stx_merge`` control is a bounded check to depth 24, because in prove mode it ends in UNKNOWN whenever the induction step fails before the base case finds the counterexample.
 The target fails unless every proof ends in PASS and every control in FAIL on an assertion of its own block, so UNKNOWN, ERROR, a time-out or a missing status is a failure.
-The results above are from a run of ``make mutant_proofs`` from an empty build folder on the RTL frozen at 2e27f0d, which took 148 s and in which the three controls failed (1.0 s, 40.6 s and 0.8 s).
+The results above are from a run of ``make mutant_proofs`` in a clean clone of d0bdbd6 (RTL as frozen at 2e27f0d), which took 182 s and in which the three controls failed (0.6 s, 85.0 s and 2.2 s).
 Neither ``make ci`` nor ``make signoff`` runs them, because the RTL is frozen and they take a few minutes on their own.
 
 Not covered by any case yet: the frame number's wrap at 4096, saturation of the three counters, and a start-of-frame beat that also carries ``tlast``.
