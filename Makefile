@@ -29,7 +29,7 @@ SCAN_HASH := $(call digest,$(PLACE_HASH),flow/scan.tcl)
 CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl flow/shift_timing.tcl)
 ROUTE_GLOBAL_HASH := $(call digest,$(CTS_HASH),flow/route_global.tcl flow/constant_nets.tcl flow/keepout_edges.tcl)
 ROUTE_HASH := $(call digest,$(ROUTE_GLOBAL_HASH),flow/route.tcl)
-FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/def2gds.py)
+FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/pin_notches.tcl flow/def2gds.py)
 SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
 VIEWS_HASH := $(call digest,$(FINISH_HASH),flow/views.tcl)
 

@@ -4,7 +4,7 @@ ECO_BUILD ?= $(BUILD)/eco
 export ECO_BUILD
 
 ECO_SDC = constraints/func_stepping.sdc constraints/shift_stepping.sdc
-ECO_HASH := $(call digest,$(FINISH_HASH),flow/eco.tcl flow/constant_nets.tcl $(ECO_SDC))
+ECO_HASH := $(call digest,$(FINISH_HASH),flow/eco.tcl flow/constant_nets.tcl flow/pin_notches.tcl $(ECO_SDC))
 ECO_CHANGES_HASH := $(call digest,$(ECO_HASH),flow/eco_changes.py)
 ECO_VIEWS_HASH := $(call digest,$(ECO_HASH),flow/views.tcl)
 

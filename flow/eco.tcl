@@ -300,16 +300,16 @@ unlock $locked
 destroy_changed_wires $cells $nets
 
 # Base router violations
-# The nets of any violation that the base's detailed route left lose their wires too, so that
-# the ECO's route lays them again.
+# The nets of any violation that the base's detailed route left, and that finish did not fill as
+# a pin notch, lose their wires too, so that the ECO's route lays them again.
 if {$pass eq "func"} {
-  set report [open $build/reports/route_drc.rpt]
+  set report [open $build/reports/route_drc_left.rpt]
   set drc_nets {}
   foreach line [split [read $report] \n] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        puts "warning: route_drc.rpt names net $name, which the database does not hold"
+        puts "warning: route_drc_left.rpt names net $name, which the database does not hold"
         continue
       }
       dict set drc_nets $name $net
@@ -351,6 +351,8 @@ while {[set violations [check_antennas -report_file $reports/eco_antenna_$round.
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 24
 }
 append_line $figures "antenna violations after $round rounds of diodes: $violations"
+source [file join [file dirname [info script]] pin_notches.tcl]
+append_line $figures "router markers left after pin notches: [fill_pin_notches $reports/eco_route_drc.rpt $reports/eco_route_drc_left.rpt]"
 
 # Keep-out edge strips
 # The strips that placement puts on the keep-out's west and east edges also keep the filler out,

@@ -5,6 +5,10 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Router markers
+source [file join [file dirname [info script]] pin_notches.tcl]
+fill_pin_notches $reports/route_drc.rpt $reports/route_drc_left.rpt
+
 # Names shared by a net and an instance
 # The tree step names each leaf copy and SRAM clock buffer after the net that it drives, and a
 # Verilog netlist cannot hold a cell and a wire of one name (sign-off's netlist read stopped on
