@@ -379,6 +379,7 @@ Signal nets may cross it on met4. Global routing charges nothing for a change of
 Macros sit in two rows flush with the core's north and south edges, with port 0 facing the central band: the south row mirrored (MX), the north row upright (R0).
 The core is inset 20 um from the die for the port-1 tie-offs, and no macro comes within 60 um of the west or east core edge.
 Each macro's west edge lies on a met4 track, so that its pins keep one offset from the tracks wherever a row moves (the whole run of 023cebc moved the north row by half a met4 pitch and kept a met4 spacing violation at a stixel list's read pin).
+The data pins themselves are not on the met4 pitch inside the macros, so the router reaches some of them with a jog just below the macro edge, which leaves a same-net notch 0.11 um high between jog and pin that routing again does not clear. Finish and the ECO fill such a notch with metal of its net (one on net10728 at ``merge.list[1]``'s dout0[13] in the twelfth run).
 South row, west to east: profile, column bank 0, column bank 1, parents low, parents high.
 North row, at the east end: stixel list 0, stixel list 1, object table low, object table high.
 The north-west corner is kept for the AXI4-Lite pins and ``stx_regs``.
@@ -419,6 +420,7 @@ The base flow leaves it little to do.
 Slew and capacitance are repaired to 45% below the 1.5 ns limit, which is 0.825 ns, because the routed wires read up to 20% slower than the global-route estimate: with a margin of 35% (0.975 ns) the four-lane run still had 92 nets, with 3,908 pins, between 1.0 and 1.2 ns after extraction.
 A constant that one unit ties at its output reaches the next unit through buffers and inverters, because synthesis maps each unit apart; the flow's timing gives such nets no slew and its repair passes over them, while sign-off measures them (1.29 ns at ss on merge's ``stixel_record[63]`` inside axis_out in the ninth run, before and after its ECO). Global routing and the ECO therefore give each buffer or inverter that drives such a net the size-4 cell of its family.
 Hold is repaired with 30 ps above the base uncertainty in both modes after the clock tree, and with 100 ps at global route, because the extracted routed database reads less hold slack than the global-route estimate: 30 ps less in the eighth run and 65 ps less in the run of 28c8f3d, on scan paths straight from one flop's Q to the next flop's SCD. The stepping's 20 ps then needs a buffer only where routing takes more than 80 ps from an endpoint.
+The resizer does not repeat a wire whose load is an output port, so the ECO first puts a buf_8 at the pin of each output port over 0.8 ns, which turns the long wire into an ordinary net for its slew repair (irq, driven across 2.36 mm, read 1.027 ns at ss after the ECO of the eleventh run).
 The flow's estimate after finish counts one instance for each endpoint with less than 20 ps of hold slack and one for each net with a pin over 1.0 ns, and the hold buffers that the ECO adds must keep all hold buffers under 8% of the cell area.
 
 RTL freeze

@@ -7,7 +7,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 ![Routed layout of the tenth make signoff run (a1f720a), the last to sign off stx: DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_tenth.png)
 
-**State: not signed off at the current flow. The last whole `make signoff` (eleventh run, 023cebc, runs/release_eleventh.rst) ends in SIGNOFF FAIL stx on routing, drc and lvs (two spots) and SIGNOFF FAIL stx_eco on the same and on one pin over 1.0 ns; fixes for the two spots are committed (0f0ad18, d5087e7) and have not been through a whole run. The last SIGNOFF PASS stx is the tenth run (a1f720a), whose layout failed the project's floorplan check. Release 1.0 is not declared.**
+**State: stx is signed off (SIGNOFF PASS, 29 checks) by the twelfth `make signoff` (runs/release_twelfth.rst): f567138 built synthesis to detailed routing from an empty build folder, and b3a5ea3 ran finish, the sign-off and everything after it on a copy of that build, with the same stage hashes. The production stepping's ECO and its sign-off on that run were still going at commit time; release 1.0 is not declared yet.**
 RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
 
 - The eleventh `make signoff` ran from an empty build folder on one commit, 023cebc. Against the tenth run it sizes the outline for the measured late growth (3306af4, 1.45 points; die 3,731.84 x 1,865.92 um, 6.963 mm2, after one row more for the power grid in 023cebc), and gives the drivers of constant nets that cross units a size-4 cell (935c173). stx: 26 checks pass, among them setup (+0.075 ns at ss), hold (+0.034 ns at ff, both modes), clock pin slew (118.0 ps at tt), port-register skew (0.226 ns), electrical, antennas, grid, IR drop, rtl, equiv, gatesim, coverage and mutants; **routing, drc and lvs fail** on one met4 short inside the keep-out's west edge (prof_write_data[2] to vssd1) and one met4 spacing violation at a north SRAM read pin (net10888). The project's own checks all pass on its final database: the floorplan check (44.86 % routed against 45.0 % +/- 0.5), the scan shift simulation (eight chains) and the four-state reset check.
