@@ -125,3 +125,57 @@ Worst paths at sign-off (``flow/worst_paths.py``):
 The DP adder paths that limited the eleventh run are off the list; the worst path is now the input budget of m_axis_tready into axis_out's frame counter.
 
 Layout picture: ``runs/release_twelfth.png`` (``flow/picture.tcl`` on the final database of b3a5ea3's run, run by hand).
+
+The project's own checks (run by the make target of b3a5ea3)
+------------------------------------------------------------
+
+- Scan shift simulation on the final netlist: ``scan_shift: PASS, all eight chains flush`` (318 s).
+- Four-state reset check: ``PASS: control outputs known from the third edge after reset, ID 0x53540003``.
+- Floorplan check on the final database: ``floorplan check: all passed``, utilization 44.86 % routed (target 45.0 % +/- 0.5), keep-out 527.6 x 527.7 um (4.00 %) with no cells and no met1 to met3 shapes, 233 of 233 pins, macro rows, routing layers and scan.
+- Views of the base and of the ECO database: written (GDS, LEF, Liberty at both corners, netlist, SPEF at both corners, SDC for both modes).
+
+Production stepping ECO on this run's final database
+----------------------------------------------------
+
+``make eco`` (flow/eco.tcl, 1,121 s), ``make eco_changes``, ``make eco_views`` and ``make eco_signoff``, run by the same make target of b3a5ea3.
+Before the ECO, irq read 1.324 ns at ss on the base's extracted parasitics (the base passes at 1.5 ns).
+
+.. code-block:: text
+
+   output port irq at 1.324 ns: buffer at (3701.3, 500.8)
+   output port s_axil_rdata[15] at 0.872 ns: buffer at (1064.7, 1834.2)
+   ...
+   output ports buffered at their pins: 7
+   router markers left after pin notches: 0
+
+.. list-table:: The ECO's own figures (eco_figures.txt), worst slack, no negative slack anywhere
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Base (start)
+     - After the ECO (extracted)
+   * - func, ss, setup
+     - +0.228 ns
+     - +0.230 ns
+   * - func, ss, hold
+     - +0.206 ns
+     - +0.213 ns
+   * - func, ff, hold (60 ps)
+     - +0.035 ns
+     - +0.034 ns
+   * - shift, ff, hold (60 ps)
+     - +0.030 ns
+     - +0.034 ns
+   * - pins over 1.0 ns, each mode
+     - 1 (irq)
+     - 0
+
+- Changes: 136 of 86,828 standard cells (0.16 %; sign-off's own count eco_changed_pct 0.166 %, at most 3): 53 added (7 port buffers, 17 slew buffers, 28 diodes, 1 hold delay cell), 83 resized, none moved (``runs/eco_changes_sixth.csv``, written by flow/eco_changes.py from the two databases). Hold buffers 4,564 um2, 0.65 % of cell area (at most 8 %).
+- Sign-off (stx_eco.toml): **SIGNOFF PASS stx_eco**, 30 checks passed; not applicable: rebuilt, levels, faults, record (written). Setup +0.339 ns at ss; hold +0.034 ns at ff, +0.092 at tt, +0.213 at ss, both modes, with the stepping's 60 ps; electrical passes at 1.0 ns with the worst pin at 0.792 ns at ss (merge.parent_high.macro/addr0[2]); frozen 8 of 8; routing 0 violations, DRC (236 rules) and LVS clean; rtl and equiv pass; power 138.6 mW, IR drop 0.034 %; goals pass (2,048 cycles, die 6.963 mm2, 0.166 % changed).
+
+Release runs
+------------
+
+``signoff run --release`` in the clone of b3a5ea3, each with its own output folder, after the recorded sign-off of its configuration:
+
+- stx: ``SIGNOFF PASS stx: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (goals and record compared with runs/signoff.csv).
