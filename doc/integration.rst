@@ -95,4 +95,5 @@ Two databases
 Two routed databases are delivered, with the same outline, pins, macros, power grid and clock tree.
 The base database is for engineering samples and is timed with 40 ps of hold uncertainty and a 1.5 ns maximum transition.
 The production stepping's database comes from an ECO on the base, timed with 60 ps of hold uncertainty and a 1.0 ns maximum transition on every net of the block, and differs only in the buffers and cell sizes that the ECO changed (listed in its change table).
+In the twelfth run's ECO seven output ports (``irq`` and ``s_axil_rdata`` bits 5, 6, 8, 12, 14 and 15) gained a buf_8 at their pins, which changes their clock-to-output delay and output slew against the base, so the chip top must time each database with its own Liberty abstract.
 Each database has its own GDS, netlist, SPEF at the slow and fast corners, SDC for each mode, LEF abstract and Liberty at the slow and fast corners, each corner's view written in a session of its own.
