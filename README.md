@@ -9,12 +9,13 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 **Release 1.0: both databases are signed off by the twelfth `make signoff` (runs/release_twelfth.rst). SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` gives SIGNOFF PASS stx (30 passed); its run on stx_eco was still going at this commit. signoff/pending is empty.**
 The run's stages through detailed routing were built by `make signoff` of f567138 from an empty build folder; `make signoff` of b3a5ea3 then ran on a copy of that build folder, where every stage through detailed routing has the same content hash, and ran finish, both sign-offs, the project's own checks, the ECO and the views.
-It is therefore not one build from a clean checkout of a single commit, though a clean checkout of b3a5ea3 rebuilds the same stages at the pinned eight threads; later commits change only records, documents and the README.
+It is therefore not one build from a clean checkout of a single commit. A clean checkout of b3a5ea3 should rebuild the same stages at the pinned eight threads, but that has not been run. Later commits change only records, documents and the README.
 RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
 
 Closed by the twelfth run, against the eleventh: the met4 short inside the keep-out's west edge (d5087e7, a met4 obstruction over the keep-out's edge columns before global routing), the met4 notch at a stixel list's read pin (c135a18, finish fills a same-net notch between a router jog and an SRAM pin), and the irq port's 1.027 ns at ss in the stepping (f567138, the ECO puts a buffer at each output port over 0.8 ns before its slew repair; 7 ports, none over 1.0 ns after).
 
 Open and known weaknesses:
+- The release run is two commits on one build folder (above); one whole `make signoff` of a single commit from a clean checkout is still to be made.
 - Four control mutants survive sign-off's mutant run (16 of 20 caught, bar 70 %); `make mutant_proofs` proves with k-induction that none of them can change what its module's ports see (doc/verification.rst), so no test can catch them.
 - Power (138.5 mW) and IR drop rest on the SRAMs' typical-only Liberty and are estimates, as are the paths that touch the macros.
 - The floorplan check passes at 44.86 % routed utilization against 45.0 % +/- 0.5.
