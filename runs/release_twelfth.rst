@@ -179,3 +179,6 @@ Release runs
 ``signoff run --release`` in the clone of b3a5ea3, each with its own output folder, after the recorded sign-off of its configuration:
 
 - stx: ``SIGNOFF PASS stx: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (goals and record compared with runs/signoff.csv).
+- stx_eco: ``SIGNOFF PASS stx_eco: 31 passed; not applicable: rebuilt, levels, faults`` (goals and record compared with runs/signoff.csv).
+
+Not run: a whole ``make signoff`` of a single commit from a clean checkout (the stages through routing come from f567138), and the scan shift simulation on the ECO's netlist.

@@ -7,7 +7,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 
 ![Routed layout of the twelfth make signoff run (b3a5ea3): DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_twelfth.png)
 
-**Release 1.0: both databases are signed off by the twelfth `make signoff` (runs/release_twelfth.rst). SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` gives SIGNOFF PASS stx (30 passed); its run on stx_eco was still going at this commit. signoff/pending is empty.**
+**Release 1.0: both databases are signed off by the twelfth `make signoff` (runs/release_twelfth.rst). SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` gives SIGNOFF PASS on both (stx 30 passed, stx_eco 31 passed). signoff/pending is empty.**
 The run's stages through detailed routing were built by `make signoff` of f567138 from an empty build folder; `make signoff` of b3a5ea3 then ran on a copy of that build folder, where every stage through detailed routing has the same content hash, and ran finish, both sign-offs, the project's own checks, the ECO and the views.
 It is therefore not one build from a clean checkout of a single commit. A clean checkout of b3a5ea3 should rebuild the same stages at the pinned eight threads, but that has not been run. Later commits change only records, documents and the README.
 RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
@@ -27,7 +27,7 @@ The base database is for engineering samples; the production stepping's database
 
 | Target | Specification | Base database (stx) | Production stepping (stx_eco, ECO on the base) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks; --release PASS | **PASS**, 30 checks; frozen 8 of 8; goals pass; --release pending at this commit |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 29 checks; --release PASS | **PASS**, 30 checks; frozen 8 of 8; goals pass; --release PASS |
 | clk_core period, slow corner | 12.66 ns | worst setup slack +0.340 ns (m_axis_tready into axis_out's frame counter) | +0.339 ns |
 | Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.226 ns (ss), +0.114 ns (tt), +0.050 ns (ff), both modes | +0.213 ns (ss), +0.092 ns (tt), +0.034 ns (ff), both modes, with 60 ps |
 | Maximum transition | 1.5 ns base, 1.0 ns stepping | passes at 1.5 ns; worst 0.857 ns at ss (a macro address pin) | passes at 1.0 ns; worst 0.792 ns at ss (a macro address pin); irq 1.324 ns before the ECO, buffered at its pin |
