@@ -26,3 +26,5 @@ eco_fifth,ECO on release_eleventh's final database (023cebc),"SIGNOFF FAIL (stx_
 eco_trial_ports,"f567138 ECO on release_eleventh's final database (scratch folder; base not rebuilt)",ECO routed and extracted; sign-off electrical only: passes (fails only on its stale pending row),0.545 (flow; ss),0.000 (flow),0.032 (flow; ff; 60 ps),n/a,base's 2 spots remain (6 router markers),n/a,n/a,86506 + 35 added (103 changed; 0.12 %)
 release_twelfth,"f567138 (clean clone, empty build) to route; b3a5ea3 from finish on a copy of that build (same stage hashes)",SIGNOFF PASS (stx),0.340 (sign-off),0.000 (sign-off),0.050 (sign-off; ff),0,0 sign-off routing violations (6 router markers on one pin notch filled at finish),703572 (sign-off cell area),44.86 routed (floorplan check),86828 (standard cells without taps and fill)
 eco_sixth,ECO on release_twelfth's final database (b3a5ea3),SIGNOFF PASS (stx_eco),0.339 (sign-off),0.000 (sign-off),0.034 (sign-off; ff; 60 ps),0,0 (sign-off routing; router markers 0),704424 (sign-off cell area),n/a,86828 + 53 added (136 changed; 0.16 %)
+release_thirteenth,"0a07cea (clean clone, empty build, one commit, whole make signoff)",SIGNOFF PASS (stx); --release PASS,0.340 (sign-off),0.000 (sign-off),0.050 (sign-off; ff),0,0 sign-off routing violations (6 router markers on one pin notch filled at finish),703572 (sign-off cell area),44.86 routed (floorplan check),86828 (standard cells without taps and fill)
+eco_seventh,ECO on release_thirteenth's final database (0a07cea; same make signoff),SIGNOFF PASS (stx_eco),0.339 (sign-off),0.000 (sign-off),0.034 (sign-off; ff; 60 ps),0,0 (sign-off routing; router markers 0),704424 (sign-off cell area),n/a,86828 + 53 added (136 changed; 0.16 %)

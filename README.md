@@ -5,24 +5,24 @@ It takes 256-cell disparity columns on a 32-bit AXI4-Stream, splits each column 
 Software sets it up over AXI4-Lite.
 It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) and `clk_ctrl` (39.5 MHz, divided from `clk_core`).
 
-![Routed layout of the twelfth make signoff run (b3a5ea3): DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_twelfth.png)
+![Routed layout of the thirteenth make signoff run (0a07cea): DP west of the monitor keep-out (green), SRAM rows on the north and south edges](runs/release_thirteenth.png)
 
-**Release 1.0: both databases are signed off by the twelfth `make signoff` (runs/release_twelfth.rst). SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` gives SIGNOFF PASS on both (stx 30 passed, stx_eco 31 passed). signoff/pending is empty.**
-The run's stages through detailed routing were built by `make signoff` of f567138 from an empty build folder; `make signoff` of b3a5ea3 then ran on a copy of that build folder, where every stage through detailed routing has the same content hash, and ran finish, both sign-offs, the project's own checks, the ECO and the views.
-It is therefore not one build from a clean checkout of a single commit. A clean checkout of b3a5ea3 should rebuild the same stages at the pinned eight threads, but that has not been run. Later commits change only records, documents and the README.
+**Release 1.0 is commit 0a07cea: one whole `make signoff` of it from a clean checkout with an empty build folder (the thirteenth run, runs/release_thirteenth.rst) gives SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` on that build gives SIGNOFF PASS on both (stx 30 passed, stx_eco 31 passed). signoff/pending is empty.**
+The run took 4 h 02 min at eight threads; every database it wrote is byte-identical to the twelfth run's (runs/release_twelfth.rst), and its --record left runs/signoff.csv unchanged. Later commits change only records, documents and the README.
 RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
 
 Closed by the twelfth run, against the eleventh: the met4 short inside the keep-out's west edge (d5087e7, a met4 obstruction over the keep-out's edge columns before global routing), the met4 notch at a stixel list's read pin (c135a18, finish fills a same-net notch between a router jog and an SRAM pin), and the irq port's 1.027 ns at ss in the stepping (f567138, the ECO puts a buffer at each output port over 0.8 ns before its slew repair; 7 ports, none over 1.0 ns after).
 
 Open and known weaknesses:
-- The release run is two commits on one build folder (above); one whole `make signoff` of a single commit from a clean checkout is still to be made.
 - Four control mutants survive sign-off's mutant run (16 of 20 caught, bar 70 %); `make mutant_proofs` proves with k-induction that none of them can change what its module's ports see (doc/verification.rst), so no test can catch them.
 - Power (138.5 mW) and IR drop rest on the SRAMs' typical-only Liberty and are estimates, as are the paths that touch the macros.
 - The floorplan check passes at 44.86 % routed utilization against 45.0 % +/- 0.5.
+- `make ci` takes 4,489 s against the 20-minute aim, most of it global placement.
+- `make -n signoff` runs the sign-off for real, since the recipe puts `$(MAKE)` on the signoff command's line: don't dry-run that target.
 
 ## Targets and results
 
-Figures are from the twelfth run (runs/release_twelfth.rst; stages through routing on f567138, the rest on b3a5ea3). "Sign-off" figures are the `signoff` command's own.
+Figures are from the thirteenth run, `make signoff` of 0a07cea from a clean checkout (runs/release_thirteenth.rst, with the stage details in runs/release_twelfth.rst, whose databases it reproduced byte for byte). "Sign-off" figures are the `signoff` command's own.
 The base database is for engineering samples; the production stepping's database is the ECO on it.
 
 | Target | Specification | Base database (stx) | Production stepping (stx_eco, ECO on the base) |
@@ -36,7 +36,7 @@ The base database is for engineering samples; the production stepping's database
 | Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,731.84 x 1,865.92 um, 6.963 mm2 (goal passes); 44.86 % routed (floorplan check passes) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 527.6 x 527.7 um, 4.00 %, no cells, no met1-met3 shapes (floorplan check on the final database) | frozen |
 | Cells | about 37,000 (estimate) | 79,195 after synthesis (11,048 flops); 86,828 standard cells after routing (no taps or fill) | 86,828 + 53 added, 83 resized |
-| Scan | eight chains, none changing clock | 7 x 1,542-1,543 flops on clk_core, 250 on clk_ctrl; all eight flushed on the final netlist | chains unchanged (scan flush not run on the ECO netlist) |
+| Scan | eight chains, none changing clock | 7 x 1,542-1,543 flops on clk_core, 250 on clk_ctrl; all eight flushed on the final netlist | chains unchanged; all eight flushed on the ECO netlist (run by hand after the thirteenth run) |
 | DRC, LVS, antennas | SIGNOFF PASS | clean (236 KLayout rules; 624,258 instances and 83,543 nets compared; 0 router violations) | clean (236 KLayout rules; LVS clean; 0 router violations) |
 | RTL against netlist | proved | sign-off rtl and equiv pass | sign-off rtl and equiv pass |
 | Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
@@ -45,7 +45,7 @@ The base database is for engineering samples; the production stepping's database
 | Static IR drop | 3 % per rail | 0.034 % | 0.034 % |
 | Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 1 instance; hold buffers 0.65 % of cell area | 136 instances, 0.16 % (sign-off eco_changed_pct 0.166 %); hold buffers 0.65 % of cell area |
 
-`runs/signoff.csv` is the twelfth run's --record for stx and stx_eco, and runs/runs.csv lists every run.
+`runs/signoff.csv` is the thirteenth run's --record for stx and stx_eco (identical to the twelfth's), the ECO's change table is runs/eco_changes_seventh.csv, and runs/runs.csv lists every run.
 
 ## Layout of the repository
 
@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
-It passed in 4,224 s in a clean clone with an empty HOME on commit f211ace, with the twelfth run beside it. Later commits change the flow only after global placement (finish and the ECO), the records, the documents, the README and the pending list.
+CI passed on the release commit 0a07cea in 4,489 s, against the 20-minute aim; global placement alone takes about 56 minutes (3,336 s in the thirteenth run) and is the open part of that aim.
 
 Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make mutant_proofs` proves with SymbiYosys and Yices that the four surviving control mutants are equivalent at their modules' ports (a negative control for each module must fail), writes its results to `build/formal/`, and runs on its own, outside `make ci` and `make signoff`.
