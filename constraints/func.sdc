@@ -74,5 +74,8 @@ set_input_delay {*}$ctrl_clock 0.0 [get_ports rst_ctrl_n]
 set reset_pins [get_ports {rst_core_n rst_ctrl_n}]
 # Both reset pins are asynchronous and enter only a two-flop synchronizer in their own domain.
 # The hold check is dropped and the pin-to-first-stage delay is bounded to one core cycle instead.
-set_max_delay -ignore_clock_latency 12.66 -from $reset_pins
-set_false_path -hold -from $reset_pins
+# Both exceptions end at the first stages: from the pins alone they also took in the test bypass
+# and every antenna diode on the reset nets.
+set reset_first_stages [get_pins {core_reset_sync.first_stage_reg/D ctrl_reset_sync.first_stage_reg/D}]
+set_max_delay -ignore_clock_latency 12.66 -from $reset_pins -to $reset_first_stages
+set_false_path -hold -from $reset_pins -to $reset_first_stages
