@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete cases through it.
-A second review of the plan followed and added five cases (R1 to R5 below).
+A second review of the plan followed and added five cases (R1 to R5 below), and the plan for release 1.1 had a review of its own (P1 to P5).
 Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 The last column says what has been run so far; a cover that has not run yet says so.
 
@@ -57,7 +57,7 @@ Review of the plan
      - A reset falling just before an edge cleared registers inside the other domain's capture window.
      - serious
      - Both resets are synchronized on assertion and release and every register is reset synchronously (specification, Clocks, resets and modes).
-     - bench reset runs, asserted in each cycle of a profile transfer (passed); sign-off crossings (not run yet, needs the final netlist)
+     - bench reset runs, asserted in each cycle of a profile transfer (passed); sign-off crossings on the final netlist (passed, thirteenth run)
    * - DR9 A control reset alone stranded an accepted AXI4-Lite transfer
      - A write completed on AW and W lost its response to a control reset.
      - serious
@@ -67,7 +67,7 @@ Review of the plan
      - A corner macro's port-0 pins lay on the core edge, and port-1 pins had no room for tie-offs.
      - serious
      - Core inset 20 um, south row MX and north row R0, end macros 60 um from the west and east core edges.
-     - floorplan check in CI (passed); routed open count (not run yet)
+     - floorplan check in CI (passed); sign-off routing, no open (passed, thirteenth run)
    * - DR11 Traffic past the keep-out shared two strips with the lanes
      - About 900 nets had to pass the two 200 um strips beside the keep-out.
      - serious
@@ -77,7 +77,7 @@ Review of the plan
      - Every endpoint just above 40 ps of hold fails at 60 ps, and every net buffered to 1.5 ns may fail at 1.0 ns.
      - serious
      - The base flow carries a hold margin and a transition target for the ECO, and each base run counts the instances that the ECO would touch.
-     - routed runs (not run yet)
+     - production-stepping ECO of the thirteenth run: 136 cells changed (0.16 %), hold and transition met (passed)
    * - DR13 Utilization differs from sign-off's utilisation_pct
      - The plan divides by the core less the keep-out, sign-off by the whole core.
      - not adopted
@@ -115,14 +115,54 @@ Second review
      - A 200 ps offset between the pins on the chip broke hold on paths that block sign-off passed.
      - serious
      - The chip must keep the two pins within 150 ps, and the block times every path between the clocks with that 150 ps added to setup and hold uncertainty (interface description, Clocks and resets).
-     - placed timing with the skew in the SDC (runs/place_second.rst); sign-off timing (not run yet)
+     - placed timing with the skew in the SDC (runs/place_second.rst); sign-off timing (passed, thirteenth run)
    * - R4 Clocked reset on boundary registers alone did not protect them
      - An asynchronously cleared state register changed inside a boundary register's capture window.
      - serious
      - No register has an asynchronous reset; both resets are synchronized on assertion and release.
-     - bench reset runs (passed); four-state check after reset (passed); sign-off crossings (not run yet)
+     - bench reset runs (passed); four-state check after reset (passed); sign-off crossings (passed, thirteenth run)
    * - R5 One parity bit could not separate frames N and N+2
      - With trailer N stalled and frame N+1 aborted after one beat, frame N+2's stixels carried N's parity.
      - serious
      - Queue entries carry no parity; the marker and trailer barrier keeps any number of frames apart.
      - bench run ``aborts`` holds the sink over trailer N, a one-beat aborted frame and the next frame's first column (passed)
+
+Review of release 1.1
+---------------------
+
+The plan for release 1.1 (a hand-off that the chip top can read, and spare cells for metal-only fixes) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 24 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1 The monitor could neither be placed nor wired through the abstract
+     - The stock abstract puts one rectangle over the whole block on each of li1 to met5, so the keep-out is blocked on li1 to met3, and with met4 and met5 kept whole every monitor pin is enclosed. A top-level overlap check of bounding boxes also names any instance inside stx's outline.
+     - serious
+     - Over the keep-out no obstruction on li1 to met3, and met4 and met5 only where the block has shapes, with a met4 band held free by a routing blockage. met5 is obstructed only at its straps. OVERLAP rectangles leave the hole placeable. The integration notes say how the monitor is placed and connected.
+     - the LEF check of the written abstract, which fails on the stock one (not run in a whole run yet)
+   * - P2 Spare flops with tied inputs stopped the flow
+     - A tied clock fails the place stage's unclocked-pin check, a flop off the tree fails the scan stage's flop count, SCE tied breaks the chain in the scan shift simulation, and a plain flop fails the final floorplan check.
+     - serious
+     - Spare flops are scan flops on their unit's clock, sinks of the tree, stitched into the chains, with D tied.
+     - scan shift simulation and final floorplan check on the release 1.1 database with the spare flops in the chains (not run yet)
+   * - P3 dont_touch on spare gates broke tie repair and supply connection
+     - The scan stage's tie-fanout repair disconnects each load of a tie cell and stops on a dont_touch load (ODB-0370), and global_connect skips dont_touch cells.
+     - serious
+     - One tie cell for each cluster, global_connect first, then dont_touch on the gates and the cluster's tie cell.
+     - the scan stage runs, and sign-off grid and LVS pass with every spare's supply pins connected (not run yet)
+   * - P4 The sign-off compared views that the run had not built yet
+     - make signoff ran the sign-off command before the views, so a rebuilt check of committed abstracts found no built file in a clean run, and eco_signoff depended only on the ECO.
+     - serious
+     - make signoff and eco_signoff depend on the views of their database.
+     - whole make signoff from a clean checkout, rebuilt check on both configurations (not run yet)
+   * - P5 A metal-only fix had no way to meet the antenna rule
+     - The flow fixes antennas only with new diodes (3,844 at global route in the thirteenth run, and 28 of the 53 cells that its ECO added), and a new cell breaks the base-layer freeze of a metal-only change.
+     - serious
+     - Every spare cluster carries a few unconnected diode_2 cells, which a metal-only fix connects.
+     - the release 1.2 ECO meets antenna with base layers frozen (not run yet)
