@@ -31,7 +31,8 @@ ROUTE_GLOBAL_HASH := $(call digest,$(CTS_HASH),flow/route_global.tcl flow/consta
 ROUTE_HASH := $(call digest,$(ROUTE_GLOBAL_HASH),flow/route.tcl)
 FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/pin_notches.tcl flow/def2gds.py)
 SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
-VIEWS_HASH := $(call digest,$(FINISH_HASH),flow/views.tcl)
+VIEWS_FILES = flow/views.tcl flow/abstract_lef.py flow/check_views_sdc.tcl constraints/shift.sdc constraints/common.tcl
+VIEWS_HASH := $(call digest,$(FINISH_HASH),$(VIEWS_FILES))
 
 # Runs a stage, logs it and records its run time.
 define stage
@@ -45,7 +46,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan pdn global_place place scan cts route_global route finish scan_sim views signoff check_floorplan \
-  check_final picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
+  check_final check_lef check_ports doc_figures picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
 
@@ -105,24 +106,52 @@ $(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
 $(STAMPS)/scan_sim-$(SCAN_SIM_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
 	$(call stage,scan_sim,python3 tests/scan/scan_shift.py --netlist $(BUILD)/final.v --work $(BUILD)/scan_sim)
 
-# Each timing view is written in a session with its corner alone.
+# Each timing view is written in a session with its corner alone, and the shift SDC in one of
+# its own. Each delivered SDC is then read against the views alone.
+VIEWS_SESSIONS = CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl \
+  && VIEWS_MODE=shift CORNER=slow $(OPENROAD) flow/views.tcl
+check_view_sdcs = for mode in func shift; do CHECK_VIEWS=$(1) CHECK_SDC=$(1)/stx_$$mode.sdc $(OPENROAD) flow/check_views_sdc.tcl || exit 1; done
+
 $(STAMPS)/views-$(VIEWS_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
-	$(call stage,views,{ CORNER=slow $(OPENROAD) flow/views.tcl && CORNER=fast $(OPENROAD) flow/views.tcl; })
+	$(call stage,views,{ rm -rf $(BUILD)/views && $(VIEWS_SESSIONS) && $(call check_view_sdcs,$(BUILD)/views); })
+
+# The abstract's keep-out, straps and pins against the final database
+check_lef: views
+	openroad -python -no_init flow/check_lef.py --db $(BUILD)/final.odb --lef $(BUILD)/views/stx.lef
+
+# Integration figures and every port's first cell, which must lie within 50 um of its pin
+PORT_REACH_UM = 50
+check_ports: views
+	openroad -python -no_init flow/integration_figures.py --db $(BUILD)/final.odb --sdc $(BUILD)/views/stx_func.sdc \
+	  --rst $(BUILD)/reports/integration_figures.rst --csv $(BUILD)/reports/port_distances.csv --limit $(PORT_REACH_UM)
+
+# The figures that doc/integration.rst includes, from the final database
+doc_figures: views
+	openroad -python -no_init flow/integration_figures.py --db $(BUILD)/final.odb --sdc $(BUILD)/views/stx_func.sdc \
+	  --rst doc/integration_figures.rst
 
 # Sign-off
-# The project's own checks run after the command whatever its verdict, then the production
-# stepping's ECO on the final database and its own sign-off. The target fails when any of them
-# fails.
-signoff: finish
-	@status=0; \
-	signoff run signoff/stx.toml -D build=$(BUILD) -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory scan_sim || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check_final || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory eco eco_changes eco_views || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
-	exit $$status
+# The views come first, because both configurations compare the committed abstracts with the
+# ones just built. The project's own checks run after the command whatever its verdict, then
+# the production stepping's ECO on the final database and its own sign-off. Each step notes a
+# failure in signoff.failed and the last line fails the target on any. Only the lines that call
+# $(MAKE) run under make -n, and their sub-makes only print.
+SIGNOFF_FAILED = $(BUILD)/signoff.failed
+
+signoff: views
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/stx.toml -D build=$(BUILD) -j 8 --record || echo stx >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan_sim || echo scan_sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check_final || echo check_final >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check_lef || echo check_lef >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check_ports || echo check_ports >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco eco_changes eco_views || echo eco >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_scan_sim || echo eco_scan_sim >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_check_lef || echo eco_check_lef >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_check_ports || echo eco_check_ports >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_signoff || echo stx_eco >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Layout picture of the final database; the small copy is the one that runs/ keeps.
 picture: finish

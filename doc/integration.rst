@@ -3,6 +3,7 @@ Integration notes
 
 ``stx`` is delivered as one hard block with its GDS, netlist, parasitics, LEF and Liberty abstract, and SDC.
 This page lists what the chip top must provide and what it can rely on.
+Its measured figures (outline, pins, tracks and straps over the keep-out, clock insertion delay and port distances) are generated from the base routed database by ``flow/integration_figures.py``.
 
 Clocks
 ------
@@ -11,6 +12,12 @@ Clocks
 The two pins may be at most 150 ps apart in either direction.
 The block is timed with that 150 ps added to the uncertainty of every path between the clocks, so a larger offset is not covered.
 Both clocks must run whenever either reset is asserted, because every register is reset synchronously.
+
+The chip top balances its clock tree against the block's insertion delay, which is measured on the routed database at each corner:
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: clocks
+   :end-before: .. figures: first cells
 
 Resets
 ------
@@ -42,7 +49,6 @@ Each ``scan_in`` pin passes a buffer and two ``dlygate4sd3_1`` delay cells (abou
 Ports
 -----
 
-Every port has a register next to its pin.
 The budgets below count from the mean clock arrival at the block's port registers.
 
 .. list-table::
@@ -72,16 +78,71 @@ The budgets below count from the mean clock arrival at the block's port register
 Drivers are taken as sky130_fd_sc_hd__buf_4 and loads as 10 fF.
 Pins on the west and east edges are on met3, and pins on the north edge on met2.
 The AXI4-Lite pins and ``clk_ctrl`` and ``rst_ctrl_n`` stay in the west 30 % of the north edge, above the register block, and ``clk_core``, ``rst_core_n`` and the scan inputs are on the west edge with the input stream.
-Each clock pin drives one clkbuf_16 placed beside it, so the chip top sees a pin capacitance of a few femtofarads on each clock.
+Each clock pin drives one clock buffer placed beside it (a clkbuf_16 on ``clk_core`` and a clkbuf_4 on ``clk_ctrl``), so the chip top sees a pin capacitance of a few femtofarads on each clock.
 
-Outline, power and monitor
---------------------------
+Not every port is registered next to its pin.
+Many output buffers and some input delay cells sit hundreds of micrometres inside the block, so the wire inside the block is part of each port's timing, and the Liberty abstract's arcs include it.
+The first cell behind each port in the routed database is as follows, and every port is listed under `Port distances`_:
 
-The die is 3,704.64 x 1,852.32 um with the core 20 um inside it, and signals use met1 to met4 only.
+.. include:: integration_figures.rst
+   :start-after: .. figures: first cells
+   :end-before: .. figures: every port
+
+Outline and pins
+----------------
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: outline
+   :end-before: .. figures: keep-out
+
+The core is 20 um inside the die, and signals use met1 to met4 only.
 The block's supply pins (``vccd1``, ``vssd1``) are its met5 straps, and its own grid runs on met1 rails, met4 and met5.
 The static IR drop budget of 3 % per rail is for the block and the chip's grid together, so the chip top must keep its own share of the drop to the rail within what the block leaves.
-The process and temperature monitor's square keep-out is inside the block, from x = 972.90 to 1,496.84 um and y = 663.68 to 1,188.64 um (a 524 um square, 4.0 % of the outline), centred a third of the way in from the west edge at half height.
-It holds no cells and no met1 to met3 shapes, so the monitor and its routing can be placed there at the chip level, and met4 and met5 cross it.
+
+Monitor
+-------
+
+The process and temperature monitor is placed by the chip top in the block's keep-out, a square hole centred a third of the way in from the west edge at half height (its size and place are in the outline table above).
+The hole holds no cells and no li1 to met3 shapes of the block.
+The block's met4 power straps and some of its met4 signal wires cross it from north to south, and its met5 straps cross it from west to east.
+
+The LEF abstract describes the hole as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstructed in the abstract
+   * - nwell, pwell, li1, met1 to met3
+     - the die less the keep-out, and the wells also where the n-well of the cells at the rows' ends reaches 0.19 um into the hole
+   * - met4
+     - the die less the keep-out, and inside the hole only the block's own met4 shapes (straps, signal wires and via landings)
+   * - met5
+     - only the block's met5 shapes, which are its supply straps across the whole block
+   * - OVERLAP
+     - the die less the keep-out, so that the hole stays open for placement
+
+The monitor's cells and their wiring use li1 to met3 inside the hole.
+Its signals climb to met5 through the met4 band that the floorplan keeps clear of the block's signal wires, and leave the hole on met5 between the block's met5 straps.
+met4 is obstructed everywhere outside the hole, so no signal can leave the hole on met4 or below.
+The monitor takes its supply from the straps that cross the hole.
+The met5 straps are the block's ``vccd1`` and ``vssd1`` pins, so the chip top connects to them with via4 down to the monitor's own met4, placed between the block's met4 shapes.
+The met4 straps are the same nets but appear in the abstract as obstructions only.
+
+The tracks left free over the hole and the straps that cross it are counted from the routed database.
+Release 1.0's database, from which these figures are taken, has no met4 band yet, so its met4 signal wires still take tracks over the hole.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: keep-out
+   :end-before: .. figures: clocks
+
+A top-level check that compares instance bounding boxes will report the monitor inside stx's outline.
+This is expected, because the abstract's OVERLAP rectangles leave the hole open, so the chip top waives that report for the monitor.
+The kit's technology LEF defines no OVERLAP layer, so a tool uses these rectangles only when the chip top's technology LEF declares one (``LAYER OVERLAP`` with ``TYPE OVERLAP``).
+OpenROAD without it warns (ODB-0176) and reads the rest of the abstract.
+
+Metal fill and density are left to the chip top, which fills the hole together with the monitor.
+The block's database contains no fill.
 
 Estimates
 ---------
@@ -97,3 +158,14 @@ The base database is for engineering samples and is timed with 40 ps of hold unc
 The production stepping's database comes from an ECO on the base, timed with 60 ps of hold uncertainty and a 1.0 ns maximum transition on every net of the block, and differs only in the buffers and cell sizes that the ECO changed (listed in its change table).
 In the twelfth run's ECO seven output ports (``irq`` and ``s_axil_rdata`` bits 5, 6, 8, 12, 14 and 15) gained a buf_8 at their pins, which changes their clock-to-output delay and output slew against the base, so the chip top must time each database with its own Liberty abstract.
 Each database has its own GDS, netlist, SPEF at the slow and fast corners, SDC for each mode, LEF abstract and Liberty at the slow and fast corners, each corner's view written in a session of its own.
+Each SDC is written by the timing tool from a session of its own mode and stands alone, so it sources no script and names no file.
+It reads without a warning against the delivered netlist and the kit's and SRAMs' views.
+Written from release 1.0's two databases, the abstracts have the same obstructions.
+
+Port distances
+--------------
+
+The distance from each pin to the first cell behind it, farthest first:
+
+.. include:: integration_figures.rst
+   :start-after: .. figures: every port

@@ -13,6 +13,7 @@ parser.add_argument("--csv", required=True)
 parser.add_argument("--rst", required=True)
 parser.add_argument("--max-change-pct", type=float, default=3.0)
 parser.add_argument("--max-hold-pct", type=float, default=8.0)
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
 arguments = parser.parse_args()
 
 
@@ -125,7 +126,16 @@ print(f"instances changed {len(rows)} of {len(base_cells)} base standard cells (
       f"{change_pct:.2f} % (limit {arguments.max_change_pct:g} %)")
 print(f"hold buffers {hold_area:.0f} um2 of {cell_area:.0f} um2 cell area, "
       f"{hold_pct:.2f} % (limit {arguments.max_hold_pct:g} %)")
+# Spare cells
+# A production ECO leaves every spare as the base placed it, so that a later metal-only fix finds
+# the cells where the base's layout has them.
+base_spares = [name for name in base_cells if name.startswith(arguments.spare_prefix)]
+changed_spares = [row[0] for row in rows if row[0].startswith(arguments.spare_prefix)]
+print(f"spare cells changed {len(changed_spares)} of {len(base_spares)}"
+      + (f" ({', '.join(changed_spares[:5])}{' ...' if len(changed_spares) > 5 else ''})" if changed_spares else ""))
 failed = []
+if changed_spares:
+    failed.append("spare cells")
 if change_pct > arguments.max_change_pct:
     failed.append("instance share")
 if hold_pct > arguments.max_hold_pct:
