@@ -125,10 +125,12 @@ check_ports: views
 	openroad -python -no_init flow/integration_figures.py --db $(BUILD)/final.odb --sdc $(BUILD)/views/stx_func.sdc \
 	  --rst $(BUILD)/reports/integration_figures.rst --csv $(BUILD)/reports/port_distances.csv --limit $(PORT_REACH_UM)
 
-# The figures that doc/integration.rst includes, from the final database
+# The figures that doc/integration.rst includes, from the final database. FIGURES_SOURCE names
+# that database's run in the fragment's header.
+FIGURES_SOURCE ?= final.odb
 doc_figures: views
 	openroad -python -no_init flow/integration_figures.py --db $(BUILD)/final.odb --sdc $(BUILD)/views/stx_func.sdc \
-	  --rst doc/integration_figures.rst
+	  --rst doc/integration_figures.rst --source "$(FIGURES_SOURCE)"
 
 # Sign-off
 # The views come first, because both configurations compare the committed abstracts with the
