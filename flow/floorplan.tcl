@@ -132,6 +132,33 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $row_site $east_x $origin_y $orient HORIZONTAL $sites_east $site_dbu
 }
 
+# Monitor band
+# The monitor's via stacks reach met4 and met5 in a met4 band over the middle of the keep-out,
+# from x 1207.615 to 1289.035 um over its height with this outline. The band's edges lie halfway
+# between straps, and its six straps (three pitches, 81.42 um) leave 85 % of the keep-out's width
+# to signals, which can cross it on met4 alone.
+# pdngen cuts a strap wherever an obstruction comes within the met4 spacing of it: one obstruction
+# over the whole band cut the six straps over the keep-out and dropped their 117 vias to met5. The
+# band is therefore obstructed between the straps, one manufacturing grid step clear of that
+# spacing, which leaves no room for a signal wire beside a strap. Strap pitch, width and offset
+# (from the core's west edge) are those of pdn.tcl.
+set met4 [[$db getTech] findLayer met4]
+set strap_pitch 27.14
+set strap_width 1.6
+set band_pitches 3
+set strap_step [expr {$strap_pitch / 2}]
+set band_middle [expr {$core_left + (floor((($keep_left + $keep_right) / 2 - $core_left) / $strap_step) + 0.5) * $strap_step}]
+set band_left [expr {$band_middle - $band_pitches * $strap_step}]
+set band_right [expr {$band_middle + $band_pitches * $strap_step}]
+set clearance [expr {$strap_width / 2 + ([$met4 getSpacing] + [[$db getTech] getManufacturingGrid]) / double($dbu)}]
+set west $band_left
+for {set strap 1} {$strap <= 2 * $band_pitches} {incr strap} {
+  set centre [expr {$band_left + ($strap - 0.5) * $strap_step}]
+  odb::dbObstruction_create $block $met4 [um $west] [um $keep_bottom] [um [expr {$centre - $clearance}]] [um $keep_top]
+  set west [expr {$centre + $clearance}]
+}
+odb::dbObstruction_create $block $met4 [um $west] [um $keep_bottom] [um $band_right] [um $keep_top]
+
 # Macro rows
 # Each macro's top edge is held 0.8 um above a routing cell boundary, which leaves it less
 # than one routing cell off its core edge. That strip is blocked, so it holds no untapped cells.
@@ -241,14 +268,94 @@ foreach row {south north} {
 }
 
 # Pins
-pin_constraints
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every port is placed at its row of pins.csv, which write_pins.tcl wrote from a placed database,
+# and is held FIRM there. The rows give micrometres with every digit of the database units.
+set pin_file [file join [file dirname [info script]] pins.csv]
+set die [$block getDieArea]
+set digits [expr {round(log10($dbu))}]
+if {$dbu != 10 ** $digits} {
+  error "database units of $dbu per micrometre are not a power of ten"
+}
+proc pin_dbu {text} {
+  global dbu digits
+  if {![regexp {^(\d+)(?:\.(\d+))?$} $text -> whole fraction] || [string length $fraction] > $digits} {
+    error "coordinate $text is not a non-negative multiple of the database unit"
+  }
+  scan $whole[string range $fraction[string repeat 0 $digits] 0 [expr {$digits - 1}]] %d value
+  return $value
+}
+set file [open $pin_file]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+if {![string match "# Written by *" [lindex $lines 0]] || [lindex $lines 1] ne "name,layer,x_min,y_min,x_max,y_max,edge"} {
+  error "$pin_file: header lines not found"
+}
+set problems {}
+set pin_rows {}
+set placed 0
+set number 2
+foreach line [lrange $lines 2 end] {
+  incr number
+  set fields [split $line ,]
+  if {[llength $fields] != 7} {
+    lappend problems "line $number has [llength $fields] fields"
+    continue
+  }
+  lassign $fields name layer_name x0 y0 x1 y1 edge
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    lappend problems "line $number: the design has no signal port $name"
+    continue
+  }
+  if {[dict exists $pin_rows $name]} {
+    lappend problems "line $number places $name a second time"
+    continue
+  }
+  dict set pin_rows $name $number
+  set layer_wanted [expr {$edge in {west east} ? $pin_layer_horizontal : $pin_layer_vertical}]
+  if {$edge ni {west east north south} || $layer_name ne $layer_wanted} {
+    lappend problems "line $number puts $name on $layer_name at edge $edge"
+    continue
+  }
+  if {[catch {lmap value [list $x0 $y0 $x1 $y1] {pin_dbu $value}} corners]} {
+    lappend problems "line $number: $corners"
+    continue
+  }
+  lassign $corners x0 y0 x1 y1
+  switch $edge {
+    west {set on_edge [expr {$x0 == [$die xMin]}]}
+    east {set on_edge [expr {$x1 == [$die xMax]}]}
+    north {set on_edge [expr {$y1 == [$die yMax]}]}
+    south {set on_edge [expr {$y0 == [$die yMin]}]}
+  }
+  if {$x0 >= $x1 || $y0 >= $y1 || $x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax] || !$on_edge} {
+    lappend problems "line $number puts $name off the die's $edge edge"
+    continue
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pin_rows [$bterm getName]]} {
+    lappend problems "port [$bterm getName] has no row"
+  }
+}
+if {[llength $problems] > 0} {
+  puts [join $problems \n]
+  error "pins not placed from $pin_file, see the lines above"
+}
+puts "pins: $placed placed from $pin_file"
 
 # Reports
 set report [open $reports/floorplan.txt w]
 puts $report [format "die          %.2f x %.2f um" $die_width $die_height]
 puts $report [format "core         %.2f %.2f %.2f %.2f um" $core_left $core_bottom $core_right $core_top]
 puts $report [format "keep-out     %.2f %.2f %.2f %.2f um (%.1f um square)" $keep_left $keep_bottom $keep_right $keep_top $side]
+puts $report [format "met4 band    %.3f %.2f %.3f %.2f um (%d strap pitches, obstructed between the straps)" \
+  $band_left $keep_bottom $band_right $keep_top $band_pitches]
+puts $report [format "pins         %d fixed, pins.csv %s" $placed [regsub {^# W} [lindex $lines 0] w]]
 puts $report [format "cell area    %.0f um2 after scan swap (%d flops)" $cell_area $swapped]
 puts $report [format "macro area   %.0f um2" $macro_area]
 puts $report [format "growth       %.2f" $place_growth]

@@ -93,31 +93,6 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pdn_layers {met1 met4 met5}
 
-proc pin_constraints {} {
-  global west_pins east_pins north_pins north_pin_span pin_layer_horizontal pin_layer_vertical
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set_io_pin_constraint -region left:* -pin_names [port_names $west_pins]
-  set_io_pin_constraint -region right:* -pin_names [port_names $east_pins]
-  set_io_pin_constraint -region top:0-[ord::dbu_to_microns [expr {int([$die xMax] * $north_pin_span)}]] \
-    -pin_names [port_names $north_pins]
-}
-
-# Port names that match the patterns, and an error for a pattern that matches none.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set found [get_ports -quiet $pattern]
-    if {[llength $found] == 0} {
-      error "no port matches $pattern"
-    }
-    foreach port $found {
-      lappend names [get_full_name $port]
-    }
-  }
-  return $names
-}
-
 # The one instance of a master whose name, without escapes, matches the pattern.
 proc find_macro {master pattern} {
   set found {}
