@@ -390,6 +390,79 @@ The prefix, window, lanes and ``stx_dp_best`` sit west of the keep-out, with the
 Only the column-bank and control nets, about 250, pass the keep-out above and below it.
 Backtrack sits east of the keep-out above the column banks, merge between the stixel lists and the parents, and the accumulator below the object table next to the output pins.
 
+Spare cells
+-----------
+
+The base database carries clusters of spare cells, so that a fault found after tapeout can be fixed by changing metal and vias alone.
+Every cluster has the same contents, all from sky130_fd_sc_hd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Instance suffix
+   * - nand2_1
+     - 2
+     - ``nand2_0``, ``nand2_1``
+   * - nor2_1
+     - 2
+     - ``nor2_0``, ``nor2_1``
+   * - inv_1
+     - 2
+     - ``inverter_0``, ``inverter_1``
+   * - mux2_1
+     - 1
+     - ``mux2_0``
+   * - a21oi_1
+     - 1
+     - ``a21oi_0``
+   * - o21ai_0
+     - 1
+     - ``o21ai_0``
+   * - xor2_1
+     - 1
+     - ``xor2_0``
+   * - buf_4
+     - 1
+     - ``buffer_0``
+   * - sdfxtp_1
+     - 2
+     - ``flop_0``, ``flop_1``
+   * - diode_2
+     - 3
+     - ``diode_0`` to ``diode_2``
+   * - conb_1
+     - 1
+     - ``tie``
+
+A cluster has 17 cells and 123.9 um2.
+The clusters together take 1% of the movable standard-cell area at global placement, rounded to whole clusters: 627,378 um2 gives 51 clusters, 867 cells and 6,317 um2 (about 0.1 points of utilization).
+Each unit gets clusters in proportion to its cell area and at least one.
+Within a unit the cells are cut in two along the longer side of their bounding box, in proportion to the clusters on each side, until every part holds one cluster, so the clusters follow the placed logic's density and most of them lie west of the keep-out among the window and the DP lanes.
+A cluster is placed at the cell nearest the area centre of its part where its 3-row box, 16 x 8 um, stays 10 um from the keep-out and the macros, 5 um from the macro channels and 30 um from every other cluster.
+The placement stage puts them on the global placement before repair, and detailed placement legalizes them with everything else.
+The floorplan check requires every cluster complete and no wider than 40 um after legalization.
+
+An instance is named ``spare_<unit>_<index>_<suffix>``, for example ``spare_dp_best_7_nand2_1``, and the tie-low net of the cluster is ``spare_<unit>_<index>_low``.
+``get_cells spare_merge_*_flop_*`` finds the spare flops of merge, and the placement stage's report ``reports/spares.txt`` lists every cluster with its position and the count and area by unit.
+
+Every gate input, the mux select included, is tied to the cluster's own conb_1 (LO), and every gate output is left open.
+The diodes have no signal connection.
+All supply pins are on ``vccd1`` and ``vssd1``.
+The gates, diodes and tie cell are dont_touch, so repair and the tie fanout repair at scan stitching leave them as they are.
+
+The spare flops have D tied low and are clocked by their unit's clock port net, ``clk_core`` for every unit but ``stx_regs``, whose flops are on ``clk_ctrl``.
+We take the port net rather than a gated branch (the window's own flops are mostly on its two gated clocks), so that a spare flop keeps running whatever the unit's clock gates do.
+They are ordinary sinks of the clock tree and are stitched into the scan chains by position like every other flop, so chains 0 to 6 hold the 100 spare flops of the core units and chain 7 the two of ``stx_regs``.
+The flops are left without dont_touch, because the clock tree builder and the tie fanout repair must be free to reconnect their pins, so timing repair may resize them.
+
+A metal-only fix uses the cluster nearest the logic it changes:
+
+* A gate is used by cutting its inputs from the tie net and wiring them and its output to the nets of the fix. An input that the fix does not need stays on the tie net where low leaves the gate's function intact (a nor2 used as an inverter), and otherwise goes to the tie cell's HI pin, which is left open for this (a nand2 used as an inverter).
+* A flop is used by rewiring D and Q alone. Its clock, SCE and scan path stay as they are, so the chain keeps its length and the shift test still covers it.
+* A diode is connected to a net that breaks the antenna rule after the fix, as close to the gate input as routing allows.
+
 Sizes and margins
 -----------------
 

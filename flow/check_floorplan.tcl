@@ -366,6 +366,173 @@ if {$scan_chains_stitched} {
     "$flops scan flops, $plain plain flops, chains not stitched at this stage (count not checked)"
 }
 
+# Spare cells
+# The place stage records its cluster count on the block, and a database from before that stage
+# (without the keep-out's edge strips, which the same stage adds) has no spare cells yet.
+set spare_mix {nand2 2 nor2 2 inverter 2 mux2 1 a21oi 1 o21ai 1 xor2 1 buffer 1 flop 2 diode 3 tie 1}
+set spare_masters {
+  nand2 nand2_1 nor2 nor2_1 inverter inv_1 mux2 mux2_1 a21oi a21oi_1 o21ai o21ai_0 xor2 xor2_1
+  buffer buf_4 flop sdfxtp_* diode diode_2 tie conb_1
+}
+# Legalization spreads a cluster of 16 x 8 um a little, and a cluster wider than this is no longer
+# one place for a fix.
+set spare_cluster_span 40.0
+set placed_stage 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box yMin] == $keep_y0 && [$box yMax] == $keep_y1 && [$box getDX] < 10 * $site_width * $dbu} {
+    set placed_stage 1
+  }
+}
+set spare_property [odb::dbIntProperty_find $block spare_clusters]
+set expected [expr {$spare_property eq "NULL" ? 0 : [$spare_property getValue]}]
+set pattern "^spare_(.+)_(\\d+)_([join [dict keys $spare_mix] |])(?:_\\d+)?\$"
+set members {}
+foreach inst [$block getInsts] {
+  if {[regexp $pattern [$inst getName] -> unit index function]} {
+    dict lappend members [list $unit $index] [list $function $inst]
+  }
+}
+set problems {}
+if {$placed_stage && $expected == 0} {
+  lappend problems "no cluster count recorded by the place stage"
+}
+if {[dict size $members] != $expected} {
+  lappend problems "[dict size $members] clusters found"
+}
+set open_outputs 0
+set spare_flops 0
+set stitched_spares 0
+set flop_ports {}
+set widest 0.0
+
+proc clock_source {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return undriven
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_\d+$} $master]} {
+      return $master
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return unknown
+}
+
+dict for {key cells} $members {
+  lassign $key unit index
+  set name spare_${unit}_$index
+  set counts {}
+  foreach entry $cells {
+    dict incr counts [lindex $entry 0]
+  }
+  foreach {function count} $spare_mix {
+    if {![dict exists $counts $function] || [dict get $counts $function] != $count} {
+      lappend problems "$name has [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}] $function"
+    }
+  }
+  set tie [$block findInst ${name}_tie]
+  set low [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm LO] getNet]}]
+  if {$low eq "NULL"} {
+    lappend problems "$name has no tie-low net"
+    continue
+  }
+  set x0 {}
+  foreach entry $cells {
+    lassign $entry function inst
+    set cell [$inst getName]
+    if {![string match sky130_fd_sc_hd__[dict get $spare_masters $function] [[$inst getMaster] getName]]} {
+      lappend problems "$cell is [[$inst getMaster] getName]"
+    }
+    if {[$inst isDoNotTouch] != ($function ne "flop")} {
+      lappend problems "$cell dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      set type [$mterm getSigType]
+      if {$type in {POWER GROUND}} {
+        set supply [expr {$type eq "POWER" ? "vccd1" : "vssd1"}]
+        if {$net eq "NULL" || [$net getName] ne $supply} {
+          lappend problems "$cell/[$mterm getName] not on $supply"
+        }
+        continue
+      }
+      set pin [$mterm getName]
+      if {$function eq "diode" || $function eq "tie" && $pin eq "HI"} {
+        if {$net ne "NULL"} {
+          lappend problems "$cell/$pin is connected"
+        }
+      } elseif {$function eq "flop"} {
+        if {$pin eq "D" && $net ne $low} {
+          lappend problems "$cell/D is not tied low"
+        }
+        if {$pin eq "SCD" && $net ne "NULL" && [$net getName] ne "scan_en"} {
+          incr stitched_spares
+        }
+        if {$pin eq "CLK"} {
+          dict lappend flop_ports $unit [clock_source $net]
+        }
+      } elseif {[$mterm getIoType] eq "INPUT" && $function ne "tie"} {
+        if {$net ne $low} {
+          lappend problems "$cell/$pin is not tied low"
+        }
+      } elseif {[$mterm getIoType] eq "OUTPUT" && $function ne "tie"} {
+        if {$net eq "NULL"} {
+          incr open_outputs
+        } else {
+          lappend problems "$cell/$pin is connected"
+        }
+      }
+    }
+    if {$function eq "flop"} {
+      incr spare_flops
+    }
+    set box [$inst getBBox]
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    foreach blockage [$block getBlockages] {
+      set other [$blockage getBBox]
+      if {[overlaps $box [$other xMin] [$other yMin] [$other xMax] [$other yMax]]} {
+        lappend problems "$cell is on a placement blockage"
+      }
+    }
+    foreach macro $macros {
+      set other [$macro getBBox]
+      if {[overlaps $box [$other xMin] [$other yMin] [$other xMax] [$other yMax]]} {
+        lappend problems "$cell is over [$macro getName]"
+      }
+    }
+  }
+  set span [um [expr {max($x1 - $x0, $y1 - $y0)}]]
+  set widest [expr {max($widest, $span)}]
+  if {$span > $spare_cluster_span} {
+    lappend problems [format "%s spans %.1f um" $name $span]
+  }
+}
+# Spare flops run on their unit's clock port, through clock buffers alone.
+dict for {unit sources} $flop_ports {
+  set sources [lsort -unique $sources]
+  if {[llength $sources] != 1 || [lindex $sources 0] ni {clk_core clk_ctrl}} {
+    lappend problems "spare flops of $unit clocked from $sources"
+  }
+}
+if {$scan_chains_stitched && $stitched_spares != $spare_flops} {
+  lappend problems "[expr {$spare_flops - $stitched_spares}] spare flops not stitched"
+}
+result spares [expr {[llength $problems] == 0}] [format "%d of %d clusters, %d flops (%d stitched), %d open outputs, widest %.1f um %s" \
+  [dict size $members] $expected $spare_flops $stitched_spares $open_outputs $widest [join [lrange $problems 0 4] {, }]]
+
 puts "checked $database"
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

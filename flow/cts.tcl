@@ -333,7 +333,18 @@ for {set round 0} {$round < 4} {incr round} {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    lassign [free_site [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] [$master getWidth]] left bottom
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    # The centre of a half whose sinks lie on two sides of a macro can fall over the macro, beyond
+    # the site search's reach, so the copy then goes beside the half's sink nearest that centre.
+    if {[catch {free_site $x $y [$master getWidth]} site]} {
+      set nearest [lindex [lsort -integer -index 0 [lmap sink $far {
+        list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] {*}[lrange $sink 0 1]
+      }]] 0]
+      puts "leaf copy $name: no free site near the centre of its sinks, put beside the nearest sink"
+      set site [free_site [lindex $nearest 1] [lindex $nearest 2] [$master getWidth]]
+    }
+    lassign $site left bottom
     $copy setLocation $left $bottom
     $copy setPlacementStatus PLACED
   }

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_1_global.odb
 read_constraints
 
+# Spare cells
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
