@@ -46,7 +46,7 @@ define stage
 endef
 
 .PHONY: all kit synth floorplan pdn global_place place scan cts route_global route finish scan_sim views signoff check_floorplan \
-  check_final check_lef check_ports doc_figures picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
+  check_final check_lef check_ports doc_figures release_views picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
 
@@ -131,6 +131,14 @@ FIGURES_SOURCE ?= final.odb
 doc_figures: views
 	openroad -python -no_init flow/integration_figures.py --db $(BUILD)/final.odb --sdc $(BUILD)/views/stx_func.sdc \
 	  --rst doc/integration_figures.rst --source "$(FIGURES_SOURCE)"
+
+# Release views
+# The LEF and Liberty abstracts of both databases are committed under views/, and each sign-off
+# configuration compares them with the ones that its run has just built ([[rebuilt]]).
+release_views: views eco_views
+	mkdir -p views/stx views/stx_eco
+	cp $(BUILD)/views/stx.lef $(BUILD)/views/stx_slow.lib $(BUILD)/views/stx_fast.lib views/stx/
+	cp $(ECO_BUILD)/views/stx.lef $(ECO_BUILD)/views/stx_slow.lib $(ECO_BUILD)/views/stx_fast.lib views/stx_eco/
 
 # Sign-off
 # The views come first, because both configurations compare the committed abstracts with the

@@ -38,31 +38,43 @@ set site_dbu [expr {round($site_width * $dbu)}]
 set row_dbu [expr {round($row_height * $dbu)}]
 set core [$block getCoreArea]
 
-# A free site for a new cell near x y, searched row by row outwards, off hard placement
-# blockages (the keep-out and its edge strips) where one is in reach. A point deep inside the
-# keep-out has none, and then the site is searched among the cells alone, as before, and the
-# legalization at the end of this stage moves the cell out.
-proc free_site {x y width} {
-  global block dbu
+# The free site whose centre is nearest x y for a new cell, searched site by site in order of
+# distance, on a row and off hard placement blockages (the keep-out and its edge strips). A point
+# deep inside the keep-out has none in reach, and then the site is searched among the cells alone
+# anywhere in the core, and the legalization at the end of this stage moves the cell out. With
+# fixed_only set, movable cells are not obstacles, and legalization moves them aside.
+set site_offsets {}
+for {set rows -15} {$rows <= 15} {incr rows} {
+  for {set sites -100} {$sites <= 100} {incr sites} {
+    lappend site_offsets [list [expr {abs($sites) * $site_dbu + abs($rows) * $row_dbu}] $sites $rows]
+  }
+}
+set site_offsets [lsort -integer -index 0 $site_offsets]
+
+proc free_site {x y width {fixed_only 0}} {
+  global block dbu core site_dbu row_dbu
   set reach [expr {150 * $dbu}]
-  set near {}
+  set window [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+  set cells {}
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-      lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {!$fixed_only || [$inst isFixed]} {
+      lappend cells [$inst getBBox]
     }
   }
-  set blocked {}
+  set blockages {}
   foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    if {[$box xMax] > $x - $reach && [$box xMin] < $x + $reach && [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$blockage isSoft]} {
+      lappend blockages [$blockage getBBox]
     }
   }
-  set site [search_site $x $y $width [concat $near $blocked]]
+  set spans [row_spans $window]
+  set site [search_site $x $y $width $spans [taken_sites $window [concat $cells $blockages]]]
   if {$site eq ""} {
-    set site [search_site $x $y $width $near]
+    set core_rows {}
+    for {set row 0} {[$core yMin] + ($row + 1) * $row_dbu <= [$core yMax]} {incr row} {
+      dict set core_rows $row [list [list [$core xMin] [$core xMax]]]
+    }
+    set site [search_site $x $y $width $core_rows [taken_sites $window $cells]]
   }
   if {$site eq ""} {
     error "no free site near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
@@ -70,28 +82,68 @@ proc free_site {x y width} {
   return $site
 }
 
-proc search_site {x y width obstacles} {
-  global site_dbu row_dbu core
-  set column [expr {($x - [$core xMin]) / $site_dbu}]
-  set row [expr {($y - [$core yMin]) / $row_dbu}]
-  foreach rows {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
-    foreach sites {0 10 -10 20 -20 30 -30 40 -40 60 -60 80 -80 100 -100} {
-      set left [expr {[$core xMin] + ($column + $sites) * $site_dbu}]
-      set bottom [expr {[$core yMin] + ($row + $rows) * $row_dbu}]
-      set right [expr {$left + $width}]
-      set top [expr {$bottom + $row_dbu}]
-      if {$left < [$core xMin] || $right > [$core xMax] || $bottom < [$core yMin] || $top > [$core yMax]} continue
-      set taken 0
-      foreach other $obstacles {
-        lassign $other other_left other_bottom other_right other_top
-        if {$other_left < $right && $other_right > $left && $other_bottom < $top && $other_top > $bottom} {
-          set taken 1
-          break
-        }
+# Sites under the boxes, as a dict of row,site keys, within the window
+proc taken_sites {window boxes} {
+  global core site_dbu row_dbu
+  lassign $window window_left window_bottom window_right window_top
+  set taken {}
+  foreach box $boxes {
+    set left [expr {max([$box xMin], $window_left)}]
+    set right [expr {min([$box xMax], $window_right)}]
+    set bottom [expr {max([$box yMin], $window_bottom)}]
+    set top [expr {min([$box yMax], $window_top)}]
+    if {$left >= $right || $bottom >= $top} continue
+    set first_site [expr {($left - [$core xMin]) / $site_dbu}]
+    set last_site [expr {($right - [$core xMin] + $site_dbu - 1) / $site_dbu}]
+    set first_row [expr {($bottom - [$core yMin]) / $row_dbu}]
+    set last_row [expr {($top - [$core yMin] + $row_dbu - 1) / $row_dbu}]
+    for {set row $first_row} {$row < $last_row} {incr row} {
+      for {set site $first_site} {$site < $last_site} {incr site} {
+        dict set taken $row,$site 1
       }
-      if {!$taken} {
-        return [list $left $bottom]
+    }
+  }
+  return $taken
+}
+
+# Row pieces in the window, as a dict from row index to a list of left and right edges
+proc row_spans {window} {
+  global block core row_dbu
+  lassign $window window_left window_bottom window_right window_top
+  set spans {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $window_left || [$box xMin] >= $window_right || [$box yMax] <= $window_bottom || [$box yMin] >= $window_top} continue
+    dict lappend spans [expr {([$box yMin] - [$core yMin]) / $row_dbu}] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+proc search_site {x y width spans taken} {
+  global site_dbu row_dbu core site_offsets
+  set sites_wide [expr {($width + $site_dbu - 1) / $site_dbu}]
+  set column [expr {round(($x - $width / 2.0 - [$core xMin]) / $site_dbu)}]
+  set row [expr {round(($y - $row_dbu / 2.0 - [$core yMin]) / $row_dbu)}]
+  foreach offset $site_offsets {
+    lassign $offset distance sites rows
+    set left_site [expr {$column + $sites}]
+    set row_index [expr {$row + $rows}]
+    set left [expr {[$core xMin] + $left_site * $site_dbu}]
+    set bottom [expr {[$core yMin] + $row_index * $row_dbu}]
+    if {![dict exists $spans $row_index]} continue
+    set free 0
+    foreach span [dict get $spans $row_index] {
+      if {$left >= [lindex $span 0] && $left + $width <= [lindex $span 1]} {
+        set free 1
       }
+    }
+    for {set site $left_site} {$free && $site < $left_site + $sites_wide} {incr site} {
+      if {[dict exists $taken $row_index,$site]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      return [list $left $bottom]
     }
   }
   return ""
@@ -108,29 +160,50 @@ proc row_orient {y} {
   error "no row at [expr {$y / 1000.0}] um"
 }
 
+# Fixes a clock pin's buffer on a site, in its row's orientation, and stops if the buffer's
+# centre lies farther from the pin than the block's integration limit.
+set port_reach 50.0
+proc fix_at_pin {inst port left bottom} {
+  global block dbu port_reach
+  # The buffer is fixed, so detailed placement won't flip it: it takes its row's orientation here.
+  # Left at R0 on a flipped row in the seventh run, clk_core's root buffer joined vccd1 to vssd1.
+  $inst setOrient [row_orient $bottom]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  set pin [$port getBBox]
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - [$pin xCenter]) + abs(([$box yMin] + [$box yMax]) / 2.0 - [$pin yCenter])) / double($dbu)}]
+  if {$distance > $port_reach} {
+    error [format "%s is %.1f um from the %s pin, over %.0f um" [$inst getName] $distance [$port getName] $port_reach]
+  }
+  puts [format "%s at %.2f %.2f um, %.1f um from its pin" [$inst getName] [expr {double($left) / $dbu}] \
+    [expr {double($bottom) / $dbu}] $distance]
+}
+
+# The point of the core nearest a pin
+proc pin_point {port} {
+  global core
+  set pin [$port getBBox]
+  return [list [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax])}] \
+    [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax])}]]
+}
+
 set roots {}
 foreach clock {clk_core clk_ctrl} {
-  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - 20 * $site_dbu)}]
-  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - $row_dbu)}]
-  lassign [free_site $x $y [$root_master getWidth]] left bottom
+  set port [$block findBTerm $clock]
+  lassign [free_site {*}[pin_point $port] [$root_master getWidth] 1] left bottom
   insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name ${clock}_root -net_name ${clock}_root \
     -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
-  set port_loads [[[$block findBTerm $clock] getNet] getITerms]
+  set port_loads [[$port getNet] getITerms]
   if {[llength $port_loads] != 1} {
     error "$clock drives [llength $port_loads] pins after its root buffer"
   }
   set root [[lindex $port_loads 0] getInst]
-  # The buffer is fixed, so detailed placement won't flip it: it takes its row's orientation here.
-  # Left at R0 on a flipped row in the seventh run, clk_core's root buffer joined vccd1 to vssd1.
-  $root setOrient [row_orient $bottom]
-  $root setLocation $left $bottom
-  $root setPlacementStatus FIRM
+  fix_at_pin $root $port $left $bottom
   # The builder takes a clock buffer that timing repair inserted for the top of an existing tree and
   # then skips the net (CTS-0105). This one belongs to the floorplan's clock structure.
   $root setSourceType NETLIST
   lappend roots $root
-  puts [format "%s root buffer at %.2f %.2f um" $clock [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
 }
 
 # Clock trees
@@ -358,17 +431,21 @@ for {set round 0} {$round < 4} {incr round} {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set delay_cell sky130_fd_sc_hd__clkbuf_4
-set ctrl_pin [lindex [[$block findBTerm clk_ctrl] getBPins] 0]
-set ctrl_box [$ctrl_pin getBBox]
+set delay_width [[[ord::get_db] findMaster $delay_cell] getWidth]
+set ctrl_port [$block findBTerm clk_ctrl]
 set step 0.0
+# Each delay buffer goes in front of the one before, so the last is the pin's first cell. Each is
+# fixed at the pin, as the root buffer is.
 for {set count 0} {$count < 40} {incr count} {
   set core_latency [mean_clock_arrival clk_core slow]
   set ctrl_latency [mean_clock_arrival clk_ctrl slow]
   puts [format "mean latency at slow: clk_core %.3f ns, clk_ctrl %.3f ns" $core_latency $ctrl_latency]
   if {$core_latency - $ctrl_latency <= $step / 2} break
   set before $ctrl_latency
+  lassign [free_site {*}[pin_point $ctrl_port] $delay_width 1] left bottom
   insert_buffer -buffer_cell $delay_cell -net clk_ctrl -buffer_name clk_ctrl_delay_$count \
-    -location [list [expr {[$ctrl_box xMin] / 1000.0}] [expr {[$ctrl_box yMin] / 1000.0 - 20}]]
+    -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+  fix_at_pin [[lindex [[$ctrl_port getNet] getITerms] 0] getInst] $ctrl_port $left $bottom
   estimate_parasitics -placement
   set step [expr {[mean_clock_arrival clk_ctrl slow] - $before}]
 }
@@ -418,9 +495,11 @@ proc timing_report {file} {
 # The hold margin keeps 30 ps above the base uncertainty, for the later stepping's 60 ps.
 timing_report $reports/cts_timing_before.txt
 unset_case_analysis [get_ports scan_en]
+set output_buffers [keep_pin_nets]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
+restore_output_buffers $output_buffers
 
 # Detailed placement
 detailed_placement

@@ -345,7 +345,9 @@ while {[set violations [check_antennas -report_file $reports/eco_antenna_$round.
   incr round
   set locked [lock [cell_state $block]]
   # On routed wires the repair takes one iteration a round (GRT-0121).
+  pin_nets_kept 0
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  pin_nets_kept 1
   detailed_placement
   unlock $locked
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 24

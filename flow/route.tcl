@@ -22,7 +22,9 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 set antenna_rounds 0
 while {[check_antennas -report_file $reports/route_antenna_$antenna_rounds.txt] > 0 && $antenna_rounds < 4} {
   # On routed wires the repair takes one iteration a round (GRT-0121).
+  pin_nets_kept 0
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  pin_nets_kept 1
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 24
   incr antenna_rounds

@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM read stubs kept out of repair: [llength $read_stubs]"
+set output_buffers [keep_pin_nets]
 # The antenna repair may put a diode on a detoured stub, so the flags are off while it runs
 # (ODB-0373 otherwise).
 proc read_stubs_kept {stubs flag} {
@@ -133,6 +134,7 @@ set slew_margin 45
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design -slew_margin $slew_margin -cap_margin 20
+restore_output_buffers $output_buffers
 set_case_analysis 0 $test_ports
 size_constant_drivers
 legalize
@@ -142,11 +144,14 @@ legalize
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
 # The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
 read_stubs_kept $read_stubs 0
+pin_nets_kept 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+pin_nets_kept 1
 read_stubs_kept $read_stubs 1
 global_connect
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
+restore_output_buffers $output_buffers
 # scan_en is left free, so the shift paths from each Q to the next SCD keep their hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100
@@ -157,16 +162,20 @@ repair_timing -setup -repair_tns 100
 # straight from the Q of the flop before it in its chain, with 263 ps of clock skew between them),
 # so the margin is 100 ps.
 repair_timing -hold -hold_margin 0.10 -max_buffer_percent 25
+restore_output_buffers $output_buffers
 set_case_analysis 0 [get_ports scan_en]
 legalize
 read_stubs_kept $read_stubs 0
+pin_nets_kept 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+pin_nets_kept 1
 read_stubs_kept $read_stubs 1
 global_connect
 # The second round of diodes left one net at 1.57 ns against the 1.5 ns limit (backtrack, nine
 # diodes) and one pin over its capacitance limit, so slew and capacitance are repaired once more.
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
+restore_output_buffers $output_buffers
 legalize
 direct_read_stubs $read_stubs
 read_stubs_kept $read_stubs 0

@@ -18,6 +18,105 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
 set scan_delay [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+set test_buffer_master [$db findMaster sky130_fd_sc_hd__buf_8]
+set out_reserve [$db findMaster sky130_fd_sc_hd__buf_8]
+
+# Port cells
+# The first cell of every scan and test pin is fixed on the site whose centre is nearest the pin,
+# and the stage stops if that lies farther than the block's integration limit.
+set core [$block getCoreArea]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set port_reach 50.0
+set site_offsets {}
+for {set rows -15} {$rows <= 15} {incr rows} {
+  for {set sites -100} {$sites <= 100} {incr sites} {
+    lappend site_offsets [list [expr {abs($sites) * $site_dbu + abs($rows) * $row_dbu}] $sites $rows]
+  }
+}
+set site_offsets [lsort -integer -index 0 $site_offsets]
+
+# Puts inst on the site whose centre is nearest x y, with room for a cell of the given width, off
+# hard blockages and off other cells. A fixed cell is kept off fixed cells alone and may go over
+# movable ones, which the legalization below moves aside. Taken as obstacles, the movable cells
+# in the north-west corner of release 1.0's placement kept the scan_in buffers up to 48 um away.
+proc place_near {inst x y status {width 0}} {
+  global block dbu core site_dbu row_dbu site_offsets
+  set reach [expr {80 * $dbu}]
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && ($status ne "FIRM" || [$other isFixed])} {
+      lappend boxes [$other getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  set taken {}
+  foreach box $boxes {
+    if {[$box xMax] <= $x - $reach || [$box xMin] >= $x + $reach || [$box yMax] <= $y - $reach || [$box yMin] >= $y + $reach} continue
+    set first_site [expr {(max([$box xMin], $x - $reach) - [$core xMin]) / $site_dbu}]
+    set last_site [expr {(min([$box xMax], $x + $reach) - [$core xMin] + $site_dbu - 1) / $site_dbu}]
+    set first_row [expr {(max([$box yMin], $y - $reach) - [$core yMin]) / $row_dbu}]
+    set last_row [expr {(min([$box yMax], $y + $reach) - [$core yMin] + $row_dbu - 1) / $row_dbu}]
+    for {set row $first_row} {$row < $last_row} {incr row} {
+      for {set site $first_site} {$site < $last_site} {incr site} {
+        dict set taken $row,$site 1
+      }
+    }
+  }
+  set spans {}
+  foreach each_row [$block getRows] {
+    set box [$each_row getBBox]
+    if {[$box xMax] <= $x - $reach || [$box xMin] >= $x + $reach || [$box yMax] <= $y - $reach || [$box yMin] >= $y + $reach} continue
+    dict lappend spans [expr {([$box yMin] - [$core yMin]) / $row_dbu}] [list [$box xMin] [$box xMax] [$each_row getOrient]]
+  }
+  set width [expr {max($width, [[$inst getMaster] getWidth])}]
+  set sites_wide [expr {($width + $site_dbu - 1) / $site_dbu}]
+  set column [expr {round(($x - $width / 2.0 - [$core xMin]) / $site_dbu)}]
+  set row [expr {round(($y - $row_dbu / 2.0 - [$core yMin]) / $row_dbu)}]
+  foreach offset $site_offsets {
+    lassign $offset distance sites rows
+    set left_site [expr {$column + $sites}]
+    set row_index [expr {$row + $rows}]
+    set left [expr {[$core xMin] + $left_site * $site_dbu}]
+    set bottom [expr {[$core yMin] + $row_index * $row_dbu}]
+    if {![dict exists $spans $row_index]} continue
+    set orient ""
+    foreach span [dict get $spans $row_index] {
+      lassign $span span_left span_right span_orient
+      if {$left >= $span_left && $left + $width <= $span_right} {
+        set orient $span_orient
+      }
+    }
+    set free [expr {$orient ne ""}]
+    for {set site $left_site} {$free && $site < $left_site + $sites_wide} {incr site} {
+      if {[dict exists $taken $row_index,$site]} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus $status
+    return
+  }
+  error "no free site near [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um for [$inst getName]"
+}
+
+proc place_at_pin {inst port {width 0}} {
+  global core dbu port_reach
+  set pin [$port getBBox]
+  place_near $inst [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax])}] \
+    [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax])}] FIRM $width
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - [$pin xCenter]) + abs(([$box yMin] + [$box yMax]) / 2.0 - [$pin yCenter])) / double($dbu)}]
+  if {$distance > $port_reach} {
+    error [format "%s is %.1f um from the %s pin, over %.0f um" [$inst getName] $distance [$port getName] $port_reach]
+  }
+}
 
 # Flops by clock
 proc clock_flops {clock} {
@@ -128,21 +227,22 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
-set core [$block getCoreArea]
 set spare_ties {}
+set port_cells {}
 for {set index 0} {$index < $scan_chains} {incr index} {
   set chain [lindex $chains $index]
 
-  # Input buffer beside the pin
-  set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set pin_box [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  # Input buffer at the pin
+  set in_port [$block findBTerm "scan_in\[$index\]"]
   set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
   set buffered [odb::dbNet_create $block "scan_in_buffered_$index"]
-  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm A] connect [$in_port getNet]
   [$buffer findITerm X] connect $buffered
-  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
-  $buffer setLocation [$core xMin] $y
-  $buffer setPlacementStatus PLACED
+  place_at_pin $buffer $in_port
+  lappend port_cells $buffer
+  set buffer_box [$buffer getBBox]
+  set buffer_x [expr {([$buffer_box xMin] + [$buffer_box xMax]) / 2}]
+  set buffer_y [expr {([$buffer_box yMin] + [$buffer_box yMax]) / 2}]
 
   # Two delay cells follow the buffer (about 1.0 ns typical, 0.7 ns fast). Each scan input is
   # timed from the reference port register's clock pin, while the chain's first flop may be
@@ -155,8 +255,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set delayed [odb::dbNet_create $block "scan_in_delayed_${index}_$stage"]
     [$delay findITerm A] connect $buffered
     [$delay findITerm X] connect $delayed
-    $delay setLocation [$core xMin] $y
-    $delay setPlacementStatus PLACED
+    place_near $delay $buffer_x $buffer_y PLACED
     set buffered $delayed
   }
 
@@ -178,6 +277,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     }
   }
   reconnect $out_input $previous
+  # The buffer is not kept, because the net from the last flop can be long and repair stops on a
+  # kept load (RSZ-3006). It is fixed with room to grow to buf_8, for the repairs of later stages.
+  place_at_pin $out_buffer [$block findBTerm "scan_out\[$index\]"] [$out_reserve getWidth]
 }
 
 # Tie cells left without loads
@@ -209,18 +311,25 @@ foreach tie [lsort -unique $spare_ties] {
 foreach test_pin {scan_en test_mode} {
   set test_port [$block findBTerm $test_pin]
   set test_net [$test_port getNet]
-  set test_buffer [odb::dbInst_create $block $port_buffer ${test_pin}_buffer]
+  set test_buffer [odb::dbInst_create $block $test_buffer_master ${test_pin}_buffer]
   set test_buffered [odb::dbNet_create $block ${test_pin}_buffered]
   foreach iterm [$test_net getITerms] {
     reconnect $iterm $test_buffered
   }
   [$test_buffer findITerm A] connect $test_net
   [$test_buffer findITerm X] connect $test_buffered
-  set pin_box [[lindex [$test_port getBPins] 0] getBBox]
-  $test_buffer setLocation [$core xMin] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
-  $test_buffer setPlacementStatus PLACED
+  place_at_pin $test_buffer $test_port
+  lappend port_cells $test_buffer
 }
 global_connect
+
+# The port cells are kept out of repair, which would resize them in place or remove them, so
+# repair builds the test pins' trees behind their buffers. They are kept only now, because
+# global_connect passes over a kept instance.
+foreach inst $port_cells {
+  $inst setDoNotTouch 1
+}
+puts "port cells at their pins: [llength $port_cells]"
 
 # Tie-offs
 # Synthesis leaves one tie cell per unit for the SRAM port-1 pins. Each load gets its own.
@@ -232,9 +341,11 @@ global_connect
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
+set output_buffers [keep_pin_nets]
 # The margins are placement's. Without them test_mode's net, 1.7 mm from its pin to the two reset
 # synchronizers on one buf_4, stayed unbuffered and read 1.69 ns at ss after routing (seventh run).
 repair_design -slew_margin 45 -cap_margin 20
+restore_output_buffers $output_buffers
 set_case_analysis 0 $test_ports
 global_connect
 

@@ -93,6 +93,60 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pdn_layers {met1 met4 met5}
 
+# Port nets
+# From the scan stage on, the net between each fixed port buffer and its pin is kept out of
+# repair, so that no cell ever goes in between and no repair removes the buffer: in release 1.0
+# hold buffers were the first cells of 81 pins, hold11560 on s_axil_awaddr[3] 56 um from its pin.
+# A kept buffer cannot stand in their place, because repair stops on a kept load in a net that it
+# buffers (RSZ-3006): stitching hangs the next flop's SCD pin on each register in front of an
+# output buffer, and net129 into output129 stopped the scan stage of the first whole run with kept
+# buffers. Hold repair stops likewise where a pin net's only load is kept (RSZ-3009). The output
+# buffers are therefore free, and one that repair resizes gets its own cell back, because it is
+# fixed among fixed neighbours that a larger cell could overlap.
+proc keep_pin_nets {} {
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] ne "FIRM" || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+      $net setDoNotTouch 1
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        $inst setDoNotTouch 0
+        lappend outputs [list $inst [$inst getMaster]]
+      }
+    }
+  }
+  return $outputs
+}
+
+proc restore_output_buffers {outputs} {
+  set resized 0
+  foreach entry $outputs {
+    lassign $entry inst master
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  puts "output buffers: [llength $outputs], $resized given their own cell back"
+}
+
+# The kept port nets are freed for the antenna repair, which stops on a kept net (ODB-0373).
+proc pin_nets_kept {flag} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "FIRM" && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        $net setDoNotTouch $flag
+      }
+    }
+  }
+}
+
 # The one instance of a master whose name, without escapes, matches the pattern.
 proc find_macro {master pattern} {
   set found {}

@@ -146,3 +146,124 @@ Open points
 The effect of ``scan_en`` alone on HPWL was not measured, because a trial with the net connected was stopped after 1,060 s in its first ``repair_design``.
 The stages after placement were not run on the new global placement.
 The clock roots are placed by ``flow/cts.tcl`` in steps of ten sites and six rows from the pin, so their distance is not bounded at 50 um (43.2 um for clk_core in release 1.0).
+
+Clock and test ports
+--------------------
+
+The stages after placement put the first cell of the clock, scan and test pins at the pin, as global placement does for the port buffers.
+We ran the changed scan and tree stages, with the shift-mode hold repair, on the placement of the whole run started on 27 December 2026 (``4_place.odb``).
+Each pin's first cell was measured as ``flow/integration_figures.py`` measures it, from the pin's centre to the cell's centre with antenna diodes left out, on the tree database.
+
+``flow/cts.tcl`` now searches the sites one by one in order of Manhattan distance, out to 100 sites and 15 rows, and only on rows.
+Each clock root buffer and each ``clk_ctrl`` latency buffer goes on the site nearest its pin, fixed in its row's orientation.
+Movable cells do not count as obstacles there, so the legalization moves them aside.
+The stage stops if one of these buffers ends more than 50 um from its pin.
+``flow/scan.tcl`` does the same for the ``scan_in`` buffers, the ``scan_out`` buffers after stitching and the ``scan_en`` and ``test_mode`` buffers (now ``buf_8``), and puts the two delay cells of each ``scan_in`` on the free sites nearest its buffer.
+The ``scan_in`` pins lie above the core's north edge at the west end, so about 40 um is the least their buffers can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - First cell
+     - Release 1.0, final
+     - Trial, tree
+   * - ``clk_core``
+     - ``clk_core_root``
+     - 43.2 um
+     - 24.8 um
+   * - ``clk_ctrl``
+     - last ``clk_ctrl_delay`` buffer
+     - 27.2 um
+     - 33.6 um
+   * - ``scan_in`` (8)
+     - ``scan_in_buffer``
+     - 37.5 to 59.2 um
+     - 40.6 to 43.3 um
+   * - ``scan_out`` (8)
+     - ``scan_out`` buffer
+     - 22.8 to 29.7 um
+     - 24.6 to 30.8 um
+   * - ``scan_en``
+     - ``scan_en_buffer``
+     - 26.8 um
+     - 22.9 um
+   * - ``test_mode``
+     - ``test_mode_buffer``
+     - 24.5 um
+     - 25.5 um
+   * - all 225 connected pins
+     - 
+     - 155 over 50 um, up to 2,291 um
+     - none over 50 um, up to 43.3 um
+
+The four unused address inputs (bits 0 and 1 of ``s_axil_araddr`` and ``s_axil_awaddr``) have no cell, and ``flow/integration_figures.py`` lists them apart and does not count them against the limit.
+
+Kept port buffers and repair
+----------------------------
+
+The whole run stopped in the scan stage with the port buffers kept (dont_touch)::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output129/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net129
+
+Stitching had hung the next flop's SCD pin on ``axis_out.m_axis_tdata[34]_reg``, whose Q also drives ``output129``, and ``repair_design`` could not buffer that net past a kept load.
+Hold repair stops in the same way where a pin net's only load is kept.
+The tree stage of the committed scripts, run on our scan database, stopped in its hold repair::
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 's_axis_tdata[30]'.
+
+Our first trial kept the pin nets only while the tree stage repaired, and kept the buffers again after, and it stopped the same way in the shift-mode hold repair that follows, on ``rst_ctrl_n``.
+A kept port buffer alone therefore keeps hold buffers off the pin nets only by stopping the repair.
+The scan and tree stages now keep the net between each fixed port buffer and its pin, and free the output buffers.
+Repair passes over a kept net, so no cell can go in between and no repair removes the buffer, and it may buffer the nets in front of the output buffers.
+The input buffers stay kept, because nothing but their pin net feeds them.
+An output buffer that the stage's repair resizes gets its own cell back, because a larger cell could overlap its fixed neighbours.
+In the trial no repair resized an output buffer, and no hold buffer went onto a pin net in either mode.
+
+Timing
+------
+
+The committed tree stage ran on the scan database of our first trial, and the final scripts ran both stages afresh.
+The two scan databases differ in the test pins' trees, because the first trial's repair could still resize the test buffers (233 against 360 repair buffers).
+The worst slacks before repair differ by up to 17 ps, and the setup slack after repair by 26 ps.
+Our first trial's tree stage, on the same scan database as the committed one, reached +0.064 ns after its setup repair against the committed +0.071 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed tree stage
+     - Trial, final scripts
+   * - Setup WNS / TNS at slow, before repair
+     - -0.313 / -0.760 ns
+     - -0.330 / -0.851 ns
+   * - Hold WNS at fast, before repair
+     - -0.173 ns
+     - -0.179 ns
+   * - Setup WNS at slow, after setup repair
+     - +0.071 ns
+     - +0.045 ns
+   * - Hold WNS at fast, after hold repair
+     - stopped (RSZ-3009)
+     - +0.030 ns (206 hold buffers)
+   * - Shift mode after its hold repair, setup at slow / hold at fast
+     - not reached
+     - +14.795 / +0.030 ns
+   * - ``clk_ctrl`` latency buffers
+     - 14
+     - 13
+
+Release 1.0's tree stage ended at +0.512 ns setup and +0.028 ns hold on its own placement.
+The placement check passed in both stages of the trial, and the floorplan check passed its pin, scan and spare checks on both databases.
+Its utilization check, which holds the placed database to its target, fails on both (44.07 % and 44.80 %) as on release 1.0's tree database (44.59 %), because repair, the clock trees and the hold buffers add cells after placement.
+The scan shift simulation passed on the trial's stitched netlist.
+
+Open points
+-----------
+
+The global route stage, the shift-mode hold repair and the ECO are unchanged and rely on the state that the tree stage writes: pin nets kept, output buffers free.
+Their repairs can still resize an output buffer in place, and the antenna repair at global route cannot put a diode on a kept pin net (ODB-0373).
+In release 1.0 a diode sat on the pin net of ``s_axil_wdata[16]``, whose first cell was 31 um from the pin, so the global route stage should free the pin nets around its antenna repair as it does the SRAM read stubs.
+The trial stopped at the tree stage, so the distances were not measured on a routed database with ``flow/integration_figures.py``.
