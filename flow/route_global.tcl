@@ -19,7 +19,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.10
 keepout_edge_obstructions
-global_route -verbose -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
+# Congestion is allowed so that an incremental route can end on a little overflow: after the
+# first round of diodes in the whole run of 91bbdae, one gcell at bank 0's data pins was one
+# track over (two read stubs) and the antenna repair stopped (GRT-0232), while the first route
+# had none. The overflow left after the last route is counted below and bounded.
+global_route -verbose -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
 
 # SRAM read stubs
 # Each used SRAM dout pin drives only the kept buffer that placement puts 5 um outside it. Repair
@@ -181,6 +185,19 @@ direct_read_stubs $read_stubs
 read_stubs_kept $read_stubs 0
 check_antennas -report_file $reports/route_antenna_global.txt
 global_connect
+
+# Overflow left for the detailed router
+set overflow 0
+foreach report [glob -nocomplain $reports/route_congestion*.rpt] {
+  set file [open $report]
+  set count [regexp -all {violation type:} [read $file]]
+  close $file
+  puts "[file tail $report]: $count congested gcells"
+  set overflow [expr {max($overflow, $count)}]
+}
+if {$overflow > 10} {
+  error "global routing left $overflow congested gcells"
+}
 
 estimate_parasitics -global_routing
 timing_summary "global route, repaired" $reports/global_route_timing.txt
