@@ -19,10 +19,6 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.10
 keepout_edge_obstructions
-# Congestion is allowed so that an incremental route can end on a little overflow: after the
-# first round of diodes in the whole run of 91bbdae, one gcell at bank 0's data pins was one
-# track over (two read stubs) and the antenna repair stopped (GRT-0232), while the first route
-# had none. The overflow left after the last route is counted below and bounded.
 global_route -verbose -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt
 
 # SRAM read stubs
@@ -120,6 +116,15 @@ proc timing_summary {title file} {
   report_design_area >> $file
 }
 
+# Each antenna repair starts from a full route. Its incremental routes can't end on overflow
+# (GRT-0232), and after the incremental routes of the repairs' legalizations the first repair in
+# the whole run of 91bbdae stopped on one gcell at dp_best bank 0's read data, one track over,
+# while a full route had none. From a full route of the same placement it passed (3,381 and 66
+# diodes, no violation left). Any overflow of the full routes is counted at the end and bounded.
+proc fresh_route {} {
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::reports/route_congestion_fresh.rpt
+}
+
 proc legalize {} {
   global_route -start_incremental
   detailed_placement
@@ -147,6 +152,7 @@ legalize
 # The margin leaves room for the detailed routes, which come out longer than the global ones.
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
 # The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
+fresh_route
 read_stubs_kept $read_stubs 0
 pin_nets_kept 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -169,6 +175,7 @@ repair_timing -hold -hold_margin 0.10 -max_buffer_percent 25
 restore_output_buffers $output_buffers
 set_case_analysis 0 [get_ports scan_en]
 legalize
+fresh_route
 read_stubs_kept $read_stubs 0
 pin_nets_kept 0
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
