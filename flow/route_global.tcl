@@ -121,6 +121,8 @@ proc timing_summary {title file} {
 # the whole run of 91bbdae stopped on one gcell at dp_best bank 0's read data, one track over,
 # while a full route had none. From a full route of the same placement it passed (3,381 and 66
 # diodes, no violation left). Any overflow of the full routes is counted at the end and bounded.
+# After such a repair the estimate from global routing stopped (EST-0104, inconsistent parasitics
+# state) until a placement estimate had cleared the old one, so each repair is followed by both.
 proc fresh_route {} {
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::reports/route_congestion_fresh.rpt
 }
@@ -159,6 +161,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 pin_nets_kept 1
 read_stubs_kept $read_stubs 1
 global_connect
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 restore_output_buffers $output_buffers
@@ -182,6 +185,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 pin_nets_kept 1
 read_stubs_kept $read_stubs 1
 global_connect
+estimate_parasitics -placement
 # The second round of diodes left one net at 1.57 ns against the 1.5 ns limit (backtrack, nine
 # diodes) and one pin over its capacitance limit, so slew and capacitance are repaired once more.
 estimate_parasitics -global_routing
