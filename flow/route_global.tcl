@@ -123,8 +123,24 @@ proc timing_summary {title file} {
 # diodes, no violation left). Any overflow of the full routes is counted at the end and bounded.
 # After such a repair the estimate from global routing stopped (EST-0104, inconsistent parasitics
 # state) until a placement estimate had cleared the old one, so each repair is followed by both.
-proc fresh_route {} {
+# The repair can still stop in its incremental route with the diodes in place, as the second
+# repair of the fifteenth run did after 422 diodes. A full route then takes over from it, the
+# diodes stay, and what is left is judged below and by the repairs on the routed wires.
+proc antenna_repair {stubs} {
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::reports/route_congestion_fresh.rpt
+  read_stubs_kept $stubs 0
+  pin_nets_kept 0
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+    if {![string match *GRT-0232* $message]} {
+      error $message
+    }
+    puts "antenna repair stopped in its incremental route ($message), so a full route follows"
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::reports/route_congestion_antenna.rpt
+  }
+  pin_nets_kept 1
+  read_stubs_kept $stubs 1
+  global_connect
+  estimate_parasitics -placement
 }
 
 proc legalize {} {
@@ -154,14 +170,7 @@ legalize
 # The margin leaves room for the detailed routes, which come out longer than the global ones.
 # Timing is repaired after the diodes, because their load cost the first pass 0.6 ns of setup slack.
 # The diodes also left 312 pins over the slew limit, so slew and capacitance are repaired again.
-fresh_route
-read_stubs_kept $read_stubs 0
-pin_nets_kept 0
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-pin_nets_kept 1
-read_stubs_kept $read_stubs 1
-global_connect
-estimate_parasitics -placement
+antenna_repair $read_stubs
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 restore_output_buffers $output_buffers
@@ -178,14 +187,7 @@ repair_timing -hold -hold_margin 0.10 -max_buffer_percent 25
 restore_output_buffers $output_buffers
 set_case_analysis 0 [get_ports scan_en]
 legalize
-fresh_route
-read_stubs_kept $read_stubs 0
-pin_nets_kept 0
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-pin_nets_kept 1
-read_stubs_kept $read_stubs 1
-global_connect
-estimate_parasitics -placement
+antenna_repair $read_stubs
 # The second round of diodes left one net at 1.57 ns against the 1.5 ns limit (backtrack, nine
 # diodes) and one pin over its capacitance limit, so slew and capacitance are repaired once more.
 estimate_parasitics -global_routing
