@@ -143,10 +143,19 @@ proc antenna_repair {stubs} {
   estimate_parasitics -placement
 }
 
+# The legalizations' incremental routes stop on overflow the same way, and the same full route
+# takes over: in the fifteenth run's fifth start a full route left one gcell at dp_best bank 0's
+# read data one track over, and the next legalization stopped on it.
 proc legalize {} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::reports/route_congestion_incremental.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $::reports/route_congestion_incremental.rpt} message]} {
+    if {![string match *GRT-0232* $message]} {
+      error $message
+    }
+    puts "legalization's incremental route stopped ($message), so a full route follows"
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $::reports/route_congestion_legalize.rpt
+  }
 }
 
 estimate_parasitics -global_routing
