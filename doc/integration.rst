@@ -80,8 +80,9 @@ Pins on the west and east edges are on met3, and pins on the north edge on met2.
 The AXI4-Lite pins and ``clk_ctrl`` and ``rst_ctrl_n`` stay in the west 30 % of the north edge, above the register block, and ``clk_core``, ``rst_core_n`` and the scan inputs are on the west edge with the input stream.
 Each clock pin drives one clock buffer placed beside it (a clkbuf_16 on ``clk_core`` and a clkbuf_4 on ``clk_ctrl``), so the chip top sees a pin capacitance of a few femtofarads on each clock.
 
-Not every port is registered next to its pin.
-Many output buffers and some input delay cells sit hundreds of micrometres inside the block, so the wire inside the block is part of each port's timing, and the Liberty abstract's arcs include it.
+Each port's buffer is fixed on the site nearest its pin, and the register behind an input buffer or in front of an output buffer is placed beside it, so the chip top sees only a short wire of the block on each pin.
+The clock roots, the ``clk_ctrl`` latency buffers and the scan and test buffers are placed at their pins in the same way, and the flow stops if any of them lies more than 50 um from its pin.
+No repair puts a cell between a pin and its buffer.
 The first cell behind each port in the routed database is as follows, and every port is listed under `Port distances`_:
 
 .. include:: integration_figures.rst
@@ -130,7 +131,7 @@ The met5 straps are the block's ``vccd1`` and ``vssd1`` pins, so the chip top co
 The met4 straps are the same nets but appear in the abstract as obstructions only.
 
 The tracks left free over the hole and the straps that cross it are counted from the routed database.
-Release 1.0's database, from which these figures are taken, has no met4 band yet, so its met4 signal wires still take tracks over the hole.
+These figures, like the others on this page, are taken from the routed database of the fifteenth run, which has the met4 band and the spare cells but is not signed off yet.
 
 .. include:: integration_figures.rst
    :start-after: .. figures: keep-out

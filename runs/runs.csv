@@ -28,3 +28,7 @@ release_twelfth,"f567138 (clean clone, empty build) to route; b3a5ea3 from finis
 eco_sixth,ECO on release_twelfth's final database (b3a5ea3),SIGNOFF PASS (stx_eco),0.339 (sign-off),0.000 (sign-off),0.034 (sign-off; ff; 60 ps),0,0 (sign-off routing; router markers 0),704424 (sign-off cell area),n/a,86828 + 53 added (136 changed; 0.16 %)
 release_thirteenth,"0a07cea (clean clone, empty build, one commit, whole make signoff)",SIGNOFF PASS (stx); --release PASS,0.340 (sign-off),0.000 (sign-off),0.050 (sign-off; ff),0,0 sign-off routing violations (6 router markers on one pin notch filled at finish),703572 (sign-off cell area),44.86 routed (floorplan check),86828 (standard cells without taps and fill)
 eco_seventh,ECO on release_thirteenth's final database (0a07cea; same make signoff),SIGNOFF PASS (stx_eco),0.339 (sign-off),0.000 (sign-off),0.034 (sign-off; ff; 60 ps),0,0 (sign-off routing; router markers 0),704424 (sign-off cell area),n/a,86828 + 53 added (136 changed; 0.16 %)
+release_fourteenth,"12c8421 (clean clone, empty build, whole make signoff)",scan: stopped (RSZ-3006 on a kept output buffer),0.296 (placement estimate),0.000 (placement estimate),0.052 (placement estimate),0 (placement global route),not run,n/a,n/a,n/a
+release_fourteenth_trial,12c8421 with the pin nets kept in global placement (hand-changed clone; not a release state),route: stopped by hand; global route passed after freeing the pin nets around antenna repair,-0.042 (global route; ss),n/a,0.272 (global route; ss),0,not run,n/a,n/a,87587 (cells at global route)
+release_fifteenth,"91bbdae (clean clone, empty build) to the tree; global route restarted on 23dc80d, b4916c7, 30355fc, 9075460 and c46aaf7 (same stage hashes before it)",SIGNOFF FAIL (stx) on slack (hold) alone; 28 checks pass,0.149 (sign-off),0.000 (sign-off),-0.106 (sign-off; ss); -0.057 (ff),at most 2 congested gcells (global route reports),10 router markers on one same-net notch filled at finish; sign-off routing passes,718464 (sign-off cell area),45.09 routed (floorplan check),88525 (standard cells without taps and fill)
+eco_eighth,ECO on release_fifteenth's final database (c46aaf7; same make signoff),ECO routed; its sign-off not ended at the session's stop,n/a,n/a,0.031 (flow; ff; 60 ps); shift 0.008,n/a,n/a,n/a,n/a,88525 + 26 added (118 changed; 0.13 %); 0 of 867 spares changed
