@@ -203,6 +203,16 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin 20
 restore_output_buffers $output_buffers
 legalize
+# Hold is repaired once more on the last route, because the second antenna repair and its full
+# route come after the hold repair above: the fifteenth run left +0.019 ns at ff here and failed
+# sign-off hold by 0.106 ns at ss. On that run's routed result this repair put in 50 hold buffers
+# and reached +0.100 ns at ff, with setup unchanged.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.10 -max_buffer_percent 25
+restore_output_buffers $output_buffers
+set_case_analysis 0 [get_ports scan_en]
+legalize
 direct_read_stubs $read_stubs
 read_stubs_kept $read_stubs 0
 check_antennas -report_file $reports/route_antenna_global.txt
