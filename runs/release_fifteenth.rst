@@ -117,7 +117,7 @@ The sign-off's hold lines::
 
 The failing hop is a scan chain's Q to SCD, launched 1.428 ns and captured 1.831 ns after the clock edge at ff, so 0.40 ns of skew stands against it.
 Global routing had left +0.019 ns at ff, short of its 100 ps margin, and its hold repair now runs before the second antenna repair and the full route that it brings, which were added in this run.
-The next attempt repeats the hold repair after the last full route of the stage.
+f2e0f7f repeats the hold repair after the last route of the stage; on this run's global-route database, after a fresh global route, that repair put in 50 hold buffers and reached +0.100 ns at ff with setup unchanged, and it has not been through a whole run.
 The clock tree's spread at ss is also wider than 1.0's (3.879 to 4.993 ns over 10,907 pins, against 3.727 to 4.551 ns), which was not traced.
 
 The production stepping's ECO ran on this database beside the sign-off: 118 instances changed (26 added, 92 resized, 0.13 %), hold buffers 0.70 % of the cell area, no pin over 1.0 ns, hold +0.031 ns at ff in func and +0.008 ns in shift mode with 60 ps (its own figures), 0 of 867 spare cells changed. Its LEF and pin checks pass. Its scan shift simulation and sign-off had not ended when the session stopped, so neither is a result.

@@ -21,7 +21,7 @@ What main changes against 1.0, with the RTL unchanged:
 - `make signoff` builds the views first, runs the scan shift simulation, LEF check and pin check on the ECO's database as well, and `make -n signoff` only prints.
 
 Open and known weaknesses:
-- Release 1.1: hold fails at sign-off in the fifteenth run (signoff/pending gives the figure and cause); the hold repair at global route now comes before the second antenna repair and its full route, and is to be repeated after the last route. The release views are not committed yet, so signoff/*.toml have no [[rebuilt]] entry, and a whole run of one commit from a clean checkout is still to be made.
+- Release 1.1: hold fails at sign-off in the fifteenth run (signoff/pending gives the figure and cause); the hold repair at global route came before the second antenna repair and its full route, and f2e0f7f repeats it after the last route (on the fifteenth run's global route it reached +0.100 ns at ff); that change has not been through a whole run. The release views are not committed yet, so signoff/*.toml have no [[rebuilt]] entry, and a whole run of one commit from a clean checkout is still to be made.
 - Global routing hands over to a full route wherever an incremental route (inside the antenna repair or a legalization) stops on overflow (GRT-0232); the fifteenth run needed both hand-overs and ended with at most two congested gcells at dp_best bank 0's read data, which detailed routing cleared.
 - The sign-off rtl check rests 321 of 33,750 compare points (backtrack.depth_product_high and others, the multiplier products) on 20,000 random cycles rather than a proof, and its drc check does not check metal density (both as noted by the thirteenth run's sign-off). Metal fill and density are left to the chip top (doc/integration.rst).
 - Four control mutants survive sign-off's mutant run (16 of 20 caught, bar 70 %); `make mutant_proofs` proves with k-induction that none of them can change what its module's ports see (doc/verification.rst), so no test can catch them.
