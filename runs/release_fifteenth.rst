@@ -120,6 +120,6 @@ Global routing had left +0.019 ns at ff, short of its 100 ps margin, and its hol
 f2e0f7f repeats the hold repair after the last route of the stage; on this run's global-route database, after a fresh global route, that repair put in 50 hold buffers and reached +0.100 ns at ff with setup unchanged, and it has not been through a whole run.
 The clock tree's spread at ss is also wider than 1.0's (3.879 to 4.993 ns over 10,907 pins, against 3.727 to 4.551 ns), which was not traced.
 
-The production stepping's ECO ran on this database beside the sign-off: 118 instances changed (26 added, 92 resized, 0.13 %), hold buffers 0.70 % of the cell area, no pin over 1.0 ns, hold +0.031 ns at ff in func and +0.008 ns in shift mode with 60 ps (its own figures), 0 of 867 spare cells changed. Its LEF and pin checks pass. Its scan shift simulation and sign-off had not ended when the session stopped, so neither is a result.
+The production stepping's ECO ran on this database beside the sign-off: 118 instances changed (26 added, 92 resized, 0.13 %), hold buffers 0.70 % of the cell area, no pin over 1.0 ns, hold +0.031 ns at ff in func and +0.008 ns in shift mode with 60 ps (its own figures), 0 of 867 spare cells changed. Its LEF and pin checks pass, and the scan shift simulation on its netlist flushes all eight chains. Its sign-off had not ended when the session stopped, so it has no verdict.
 
 The views of this run were not committed as release views, because the flow must change again for hold, and runs/signoff.csv keeps release 1.0's record (this run's --record wrote only its clone's copy).

@@ -10,7 +10,7 @@ It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) a
 **Release 1.0 is commit 0a07cea: one whole `make signoff` of it from a clean checkout with an empty build folder (the thirteenth run, runs/release_thirteenth.rst) gives SIGNOFF PASS stx (29 checks) for the engineering samples and SIGNOFF PASS stx_eco (30 checks) for the production stepping, and `signoff run --release` on that build gives SIGNOFF PASS on both (stx 30 passed, stx_eco 31 passed).**
 The targets table below is release 1.0's. RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze).
 
-**Release 1.1 is in progress on main and is not signed off.** The fifteenth run (runs/release_fifteenth.rst, picture runs/release_fifteenth.png with the spare clusters ringed) is `make signoff` of 91bbdae from a clean checkout, started again from global routing after each of five fixes to that stage, so its database comes from the flow of c46aaf7. Its base sign-off is **SIGNOFF FAIL on hold alone** (-0.106 ns at ss, -0.057 ns at ff, one scan hop with 0.40 ns of clock skew, both modes); the other 28 checks pass, among them LVS, DRC, grid, gatesim, rtl and equiv with the spare cells in, and setup is +0.149 ns. The project's own checks pass on its final database: floorplan check (45.09 % routed, 51 spare clusters), LEF check, pin check (every connected port's first cell within 43.3 um of its pin), scan shift simulation and four-state check. Its ECO changed 118 instances (0.13 %) and no spare cell; the ECO's sign-off had not ended when the session stopped.
+**Release 1.1 is in progress on main and is not signed off.** The fifteenth run (runs/release_fifteenth.rst, picture runs/release_fifteenth.png with the spare clusters ringed) is `make signoff` of 91bbdae from a clean checkout, started again from global routing after each of five fixes to that stage, so its database comes from the flow of c46aaf7. Its base sign-off is **SIGNOFF FAIL on hold alone** (-0.106 ns at ss, -0.057 ns at ff, one scan hop with 0.40 ns of clock skew, both modes); the other 28 checks pass, among them LVS, DRC, grid, gatesim, rtl and equiv with the spare cells in, and setup is +0.149 ns. The project's own checks pass on its final database: floorplan check (45.09 % routed, 51 spare clusters), LEF check, pin check (every connected port's first cell within 43.3 um of its pin), scan shift simulation and four-state check. Its ECO changed 118 instances (0.13 %) and no spare cell, and its netlist passes the scan shift simulation; the ECO's sign-off had not ended when the session stopped.
 What main changes against 1.0, with the RTL unchanged:
 - The LEF abstract leaves the monitor keep-out open (li1 to met3 free over it, met4 only at the block's own shapes, met5 only at the straps, OVERLAP rectangles round the hole), checked by `flow/check_lef.py`, which fails on 1.0's stock abstract with 14 faults. A met4 band over the middle of the keep-out is obstructed between the straps, so the monitor's via stacks reach met4 and met5 there.
 - Every delivered SDC is written by `write_sdc` in a session of its mode and read back against the views alone. doc/integration.rst takes its outline, pin, track, strap and insertion-delay figures from `flow/integration_figures.py` and says how the chip top places and connects the monitor.
