@@ -29,7 +29,8 @@ SCAN_HASH := $(call digest,$(PLACE_HASH),flow/scan.tcl)
 CTS_HASH := $(call digest,$(SCAN_HASH),flow/cts.tcl flow/shift_timing.tcl)
 ROUTE_GLOBAL_HASH := $(call digest,$(CTS_HASH),flow/route_global.tcl flow/constant_nets.tcl flow/keepout_edges.tcl)
 ROUTE_HASH := $(call digest,$(ROUTE_GLOBAL_HASH),flow/route.tcl)
-FINISH_HASH := $(call digest,$(ROUTE_HASH),flow/finish.tcl flow/pin_notches.tcl flow/def2gds.py)
+ROUTE_HOLD_HASH := $(call digest,$(ROUTE_HASH),flow/route_hold.tcl flow/rc.tcl flow/constant_nets.tcl constraints/shift.sdc)
+FINISH_HASH := $(call digest,$(ROUTE_HOLD_HASH),flow/finish.tcl flow/pin_notches.tcl flow/def2gds.py)
 SCAN_SIM_HASH := $(call digest,$(FINISH_HASH),tests/scan/scan_shift.py)
 VIEWS_FILES = flow/views.tcl flow/abstract_lef.py flow/check_views_sdc.tcl constraints/shift.sdc constraints/common.tcl
 VIEWS_HASH := $(call digest,$(FINISH_HASH),$(VIEWS_FILES))
@@ -45,7 +46,7 @@ define stage
 	@touch $@
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place scan cts route_global route finish scan_sim views signoff check_floorplan \
+.PHONY: all kit synth floorplan pdn global_place place scan cts route_global route route_hold finish scan_sim views signoff signoff_base signoff_stepping check_floorplan \
   check_final check_lef check_ports doc_figures release_views picture early ci ci_function ci_cases ci_flow ci_scan clean gds lef liberty netlist spef sdc
 
 all: check_floorplan
@@ -60,6 +61,7 @@ scan: $(STAMPS)/scan-$(SCAN_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
 route_global: $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
+route_hold: $(STAMPS)/route_hold-$(ROUTE_HOLD_HASH)
 finish: $(STAMPS)/finish-$(FINISH_HASH)
 scan_sim: $(STAMPS)/scan_sim-$(SCAN_SIM_HASH)
 views: $(STAMPS)/views-$(VIEWS_HASH)
@@ -100,7 +102,12 @@ $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH): | $(STAMPS)/cts-$(CTS_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): | $(STAMPS)/route_global-$(ROUTE_GLOBAL_HASH)
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+# Extraction, then one session for each mode, as in the production stepping's ECO.
+$(STAMPS)/route_hold-$(ROUTE_HOLD_HASH): | $(STAMPS)/route-$(ROUTE_HASH)
+	$(call stage,route_hold,{ ROUTE_HOLD_PASS=extract $(OPENROAD) flow/route_hold.tcl \
+	  && ROUTE_HOLD_PASS=shift $(OPENROAD) flow/route_hold.tcl && ROUTE_HOLD_PASS=func $(OPENROAD) flow/route_hold.tcl; })
+
+$(STAMPS)/finish-$(FINISH_HASH): | $(STAMPS)/route_hold-$(ROUTE_HOLD_HASH)
 	$(call stage,finish,{ $(OPENROAD) flow/finish.tcl && SHIFT_DB=final.odb SHIFT_STAGE=final SHIFT_SPEF=1 $(OPENROAD) flow/shift_timing.tcl; })
 
 $(STAMPS)/scan_sim-$(SCAN_SIM_HASH): | $(STAMPS)/finish-$(FINISH_HASH)
@@ -142,26 +149,31 @@ release_views: views eco_views
 
 # Sign-off
 # The views come first, because both configurations compare the committed abstracts with the
-# ones just built. The project's own checks run after the command whatever its verdict, then
-# the production stepping's ECO on the final database and its own sign-off. Each step notes a
-# failure in signoff.failed and the last line fails the target on any. Only the lines that call
-# $(MAKE) run under make -n, and their sub-makes only print.
+# ones just built. The base's sign-off and own checks run beside the production stepping's ECO,
+# its checks and its sign-off, each branch in order and each step whatever the verdict before it.
+# Each step notes a failure in signoff.failed and the last line fails the target on any. Only the
+# lines that call $(MAKE) run under make -n, and their sub-makes only print.
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 
 signoff: views
 	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 2 signoff_base signoff_stepping
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+signoff_base: views
 	signoff run signoff/stx.toml -D build=$(BUILD) -j 8 --record || echo stx >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan_sim || echo scan_sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check_final || echo check_final >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check_lef || echo check_lef >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check_ports || echo check_ports >> $(SIGNOFF_FAILED)
+
+signoff_stepping: views
 	$(MAKE) --no-print-directory eco eco_changes eco_views || echo eco >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_scan_sim || echo eco_scan_sim >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_check_lef || echo eco_check_lef >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_check_ports || echo eco_check_ports >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_signoff || echo stx_eco >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 # Layout picture of the final database; the small copy is the one that runs/ keeps.
 picture: finish

@@ -1,13 +1,13 @@
 # Final database, netlist, DEF, GDS and extracted timing of stx
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/5_route.odb
+read_db $build/5_2_hold.odb
 set ::clock_tree_built 1
 read_constraints
 
 # Router markers
 source [file join [file dirname [info script]] pin_notches.tcl]
-fill_pin_notches $reports/route_drc.rpt $reports/route_drc_left.rpt
+fill_pin_notches $reports/route_hold_drc.rpt $reports/route_drc_left.rpt
 
 # Names shared by a net and an instance
 # The tree step names each leaf copy and SRAM clock buffer after the net that it drives, and a

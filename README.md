@@ -85,15 +85,17 @@ The test command, which CI runs through `.ci/run`:
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
 CI passed on the release commit 0a07cea in 4,489 s, most of it global placement (3,336 s). With the faster global placement, `make ci` of 91bbdae in a clean clone with an empty HOME, on five cores beside a whole run, passed in 1,276 s (global placement 216 s), against the 20-minute aim; the CI of this landing is the first figure on the CI machine.
 
-Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
+Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route_global`, `make route`, `make route_hold`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make mutant_proofs` proves with SymbiYosys and Yices that the four surviving control mutants are equivalent at their modules' ports (a negative control for each module must fail), writes its results to `build/formal/`, and runs on its own, outside `make ci` and `make signoff`.
 `make views` (or `make gds`, `lef`, `liberty`, `netlist`, `spef`, `sdc`) writes the hand-off views to `build/stx/views/`, and `make eco_views` those of the ECO database to `build/stx/eco/views/`: GDS, the LEF abstract (`flow/abstract_lef.py`, with the monitor keep-out open), Liberty at the slow and fast corners, netlist, SPEF for both corners and a stand-alone SDC for each mode, written by `write_sdc` in a session of that mode and read back against the views alone (`flow/check_views_sdc.tcl`).
 `make release_views` copies the LEF and Liberty abstracts of both databases to `views/`, and `make doc_figures` writes the figures that doc/integration.rst includes (`flow/integration_figures.py`).
 `make signoff` rebuilds everything from the checkout and writes the views, runs `signoff run signoff/stx.toml --record` (every check, both modes), and then the project's own checks: the scan shift simulation on the final netlist, the four-state reset check, the floorplan check on the final database (utilization, keep-out, pin sides, macro rows and orientation, routing layers, scan, spare clusters), the LEF check of the abstract (`make check_lef`, `flow/check_lef.py`) and the distance from every pin to its first cell, at most 50 um (`make check_ports`).
 It then runs the production stepping's ECO on the final database (`make eco`, `flow/eco.tcl`), writes its change table (`make eco_changes`, `flow/eco_changes.py`, which also fails if a spare cell changed) and its views (`make eco_views`), runs the scan shift simulation on the ECO's netlist and the LEF and pin checks on its database, and runs `signoff run signoff/stx_eco.toml` on it (`make eco_signoff`).
+The base's branch (its sign-off and own checks) and the production stepping's branch (ECO, its checks and its sign-off) run side by side, each in order.
 Each step is a recipe line of its own, so `make -n signoff` only prints them, and the target fails at the end if any step failed (`build/stx/signoff.failed` names them).
 The clock skew, insertion delay and clock pin slew over every register and macro clock pin are in `build/stx/reports/final_summary.txt` and `final_clock_slew.txt`, shift-mode timing in `*_shift_timing.txt`, the production stepping's estimate in `eco_estimate.txt`, and the ECO's figures in `build/stx/eco/reports/`.
 `python3 flow/worst_paths.py build/signoff/stx/timing` lists the three worst setup and hold paths of each mode and corner of a sign-off run.
+`make route_hold` repairs the hold violations that are left on the extracted wires of the detailed route, as the production stepping's ECO does, and routes the changed nets again (`flow/route_hold.tcl`).
 The wire parasitics of the estimates from global placement to global routing are set in `flow/rc.tcl`, calibrated against the extracted SPEF of runs/release_second.rst.
 Each stage is redone only when the content of its inputs changes.
 Results go to `build/stx/`.
