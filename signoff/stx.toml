@@ -111,3 +111,17 @@ name = ["prefix.profile.macro/addr0*", "prefix.profile.macro/wmask0*", "prefix.p
         "objacc.table_low.macro/addr0*", "objacc.table_low.macro/wmask0*", "objacc.table_low.macro/addr1*",
         "objacc.table_high.macro/addr0*", "objacc.table_high.macro/wmask0*", "objacc.table_high.macro/addr1*"]
 reason = "the kit's typical-only SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no sky130hd cell can drive"
+
+# Release views
+# The committed abstracts are written by flow/views.tcl and flow/abstract_lef.py from the final database.
+[[rebuilt]]
+committed = "views/stx/stx.lef"
+built = "$build/views/stx.lef"
+
+[[rebuilt]]
+committed = "views/stx/stx_slow.lib"
+built = "$build/views/stx_slow.lib"
+
+[[rebuilt]]
+committed = "views/stx/stx_fast.lib"
+built = "$build/views/stx_fast.lib"

@@ -133,3 +133,17 @@ name = ["prefix.profile.macro/addr0*", "prefix.profile.macro/wmask0*", "prefix.p
         "objacc.table_low.macro/addr0*", "objacc.table_low.macro/wmask0*", "objacc.table_low.macro/addr1*",
         "objacc.table_high.macro/addr0*", "objacc.table_high.macro/wmask0*", "objacc.table_high.macro/addr1*"]
 reason = "the kit's typical-only SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no sky130hd cell can drive"
+
+# Release views
+# The committed abstracts are written by flow/views.tcl and flow/abstract_lef.py from the ECO database.
+[[rebuilt]]
+committed = "views/stx_eco/stx.lef"
+built = "$eco/views/stx.lef"
+
+[[rebuilt]]
+committed = "views/stx_eco/stx_slow.lib"
+built = "$eco/views/stx_slow.lib"
+
+[[rebuilt]]
+committed = "views/stx_eco/stx_fast.lib"
+built = "$eco/views/stx_fast.lib"
