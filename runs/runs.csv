@@ -32,3 +32,7 @@ release_fourteenth,"12c8421 (clean clone, empty build, whole make signoff)",scan
 release_fourteenth_trial,12c8421 with the pin nets kept in global placement (hand-changed clone; not a release state),route: stopped by hand; global route passed after freeing the pin nets around antenna repair,-0.042 (global route; ss),n/a,0.272 (global route; ss),0,not run,n/a,n/a,87587 (cells at global route)
 release_fifteenth,"91bbdae (clean clone, empty build) to the tree; global route restarted on 23dc80d, b4916c7, 30355fc, 9075460 and c46aaf7 (same stage hashes before it)",SIGNOFF FAIL (stx) on slack (hold) alone; 28 checks pass,0.149 (sign-off),0.000 (sign-off),-0.106 (sign-off; ss); -0.057 (ff),at most 2 congested gcells (global route reports),10 router markers on one same-net notch filled at finish; sign-off routing passes,718464 (sign-off cell area),45.09 routed (floorplan check),88525 (standard cells without taps and fill)
 eco_eighth,ECO on release_fifteenth's final database (c46aaf7; same make signoff),ECO routed; its sign-off not ended at the session's stop,n/a,n/a,0.031 (flow; ff; 60 ps); shift 0.008,n/a,n/a,n/a,n/a,88525 + 26 added (118 changed; 0.13 %); 0 of 867 spares changed
+release_sixteenth,"0161eb2 (clean clone, empty build) through detailed routing; started again on 40319b9 from route_hold (same stage hashes before it)",SIGNOFF PASS stx (29 checks) and stx_eco (30 checks); own checks pass,0.177 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.094 (ss),at most 2 congested gcells (global route reports),2 router markers on one same-net notch filled at finish; sign-off routing passes,718995 (sign-off cell area),45.09 routed (floorplan check),88569 (standard cells without taps and fill)
+eco_ninth,ECO on release_sixteenth's final database (40319b9; same make signoff),SIGNOFF PASS stx_eco (30 checks),0.173 (sign-off),0.000 (sign-off),0.029 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),719554 (sign-off cell area),n/a,88569 + 14 added (sign-off eco_changed_pct 0.140 %); 0 of 867 spares changed
+release_seventeenth,"58ebccc (clean clone, empty build, whole make signoff; release 1.1)",SIGNOFF PASS stx (30 checks) and stx_eco (31 checks); --release PASS on both (31 and 32); own checks pass,0.177 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.094 (ss),at most 2 congested gcells (global route reports),2 router markers on one same-net notch filled at finish; sign-off routing passes,718995 (sign-off cell area),45.09 routed (floorplan check),88569 (standard cells without taps and fill)
+eco_tenth,ECO on release_seventeenth's final database (58ebccc; same make signoff),SIGNOFF PASS stx_eco (31 checks); --release PASS (32),0.173 (sign-off),0.000 (sign-off),0.029 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),719554 (sign-off cell area),n/a,88569 + 14 added (sign-off eco_changed_pct 0.140 %); 0 of 867 spares changed
