@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
-CI passed on release 1.0's commit 0a07cea in 4,489 s, most of it global placement (3,336 s). With the faster global placement, `make ci` of 58ebccc in a clean clone with an empty HOME, on five cores beside the seventeenth run, passed in 1,213 s, against the 20-minute aim.
+CI passed on release 1.0's commit 0a07cea in 4,489 s, most of it global placement (3,336 s). With the faster global placement, `make ci` of 58ebccc in a clean clone with an empty HOME, on five cores beside the seventeenth run, passed in 1,213 s, and of 8676aa6 (records and README on top of it) on the whole machine in 1,093 s, against the 20-minute aim.
 
 Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route_global`, `make route`, `make route_hold`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make mutant_proofs` proves with SymbiYosys and Yices that the four surviving control mutants are equivalent at their modules' ports (a negative control for each module must fail), writes its results to `build/formal/`, and runs on its own, outside `make ci` and `make signoff`.
