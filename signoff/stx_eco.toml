@@ -1,5 +1,5 @@
 # stx, production stepping ECO on the routed database of the base stepping
-include = "signoff/stx.limits.toml"
+include = "signoff/stx_eco.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -37,13 +37,9 @@ layers = ["met5", "via4"]
 reason = "the production stepping may add buffers and resize or move cells, while outline, pins, macros, power grid and clock tree stay as delivered for the engineering samples"
 
 # Change allowance
-# The specification lets the ECO add, resize or move at most 3% of the instances. placed_cells
+# The locked limits hold the ECO to at most 3% of the instances (eco_changed_pct). placed_cells
 # counts the ECO's cells, which differ from the base's by the added ones, and a resized cell that
 # legalization moved counts twice, so the share errs on the safe side.
-[[goal]]
-figure = "eco_changed_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
-max = 3
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

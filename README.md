@@ -69,7 +69,7 @@ The base database is for engineering samples; the production stepping's database
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, and the production stepping's versions of both |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
-| `signoff/` | sign-off configurations of the base (`stx.toml`) and the production stepping (`stx_eco.toml`), the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the base (`stx.toml`) and the production stepping (`stx_eco.toml`), the locked limits of each (`stx.limits.toml`; `stx_eco.limits.toml` with 60 ps hold uncertainty, 1.0 ns maximum transition and the 3 % change goal) and the pending list |
 | `views/` | LEF and Liberty abstracts (slow and fast) of the base (`views/stx/`) and of the production stepping (`views/stx_eco/`), as released, copied by `make release_views`; sign-off compares each with the one just built |
 | `runs/` | run table, run records and layout pictures |
 
