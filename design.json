@@ -59,14 +59,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stall",
-      "+test=aborts",
+      "+test=aborts,held_abort",
       "+test=worst_column",
       "+test=exhaustion",
       "+test=union",
-      "+test=core_reset +seed=1",
+      "+test=core_reset,irq_core_reset +seed=1",
       "+test=ctrl_reset +seed=2",
       "+test=both_resets +seed=3",
-      "+test=registers",
+      "+test=registers,profile_late",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -22,7 +22,7 @@ Profile words are written through the PROFILE window, so every case sets its own
    * - Bits
      - Field
    * - ``[39:36]``
-     - operation: 0 beat, 1 core reset, 2 control reset, 3 drain, 4 both resets
+     - operation: 0 beat, 1 core reset, 2 control reset, 3 drain, 4 both resets, 5 hold the sink, 6 release the sink
    * - ``[35:34]``
      - ``tuser`` of the beat
    * - ``[33]``
@@ -30,7 +30,7 @@ Profile words are written through the PROFILE window, so every case sets its own
    * - ``[32]``
      - 0
    * - ``[31:0]``
-     - ``tdata`` of the beat
+     - ``tdata`` of the beat; for a release, its delay in ``clk_core`` cycles; 0 for the other operations
 
 A beat is offered on the input stream once every earlier beat has been accepted.
 A core reset waits until every earlier beat has been accepted and then holds ``rst_core_n`` low for 16 ``clk_core`` cycles.
@@ -39,6 +39,9 @@ Both resets hold both pins low together for 16 ``clk_core`` cycles and then repe
 On a core reset the model tags every record since the last drain with tag 1.
 A drain waits until every record expected so far has been received.
 A case puts a drain before any frame that a core reset is going to cut, so that the records cut by it are only that frame's.
+A hold holds ``m_axis_tready`` low from the cycle after every earlier beat has been accepted, and a release lets it go its delay after every earlier beat has been accepted; the stimulus waits for it.
+If the input waits 3,000 cycles for ``s_axis_tready`` during a hold, the sink lets go there, because the stall of the held output can reach the input before the release.
+The model ignores both, since the sink's timing changes no record.
 
 ``expect.hex`` starts with the record count (17 digits), followed by that many lines of 17 digits: a tag in ``[67:64]`` and the record in ``[63:0]``.
 The records of each frame are listed in the order stixels, objects, trailer.
@@ -61,7 +64,7 @@ Cases
 ``model/gen_cases.py`` writes every case folder from the reference model in a few seconds.
 While it writes them, it checks that each case does what it is meant to do and that the mean disparity and flow of every closed group of up to 511 stixels lie within 2 (in 1/16 pixel) of the exact mean of its stixels.
 It exits non-zero when any check fails.
-Every case except ``workload`` ends its last frame with a short column, so no frame is left open and only ``workload`` contains normal frame ends.
+Every case except ``workload`` and ``profile_late`` ends its last frame with a short column, so no frame is left open and only those two contain normal frame ends.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +122,46 @@ Every case except ``workload`` ends its last frame with a short column, so no fr
      - All 256 slots are filled, then in nine rounds a chosen set of slots is freed and exactly as many new groups are opened. The rounds empty every left and every right subtree of the free-slot tree in turn, down to single slots (slot 144 free with slot 145 in use among them). Played after ``exhaustion`` in the same run.
      - 4,906
      - 5,506
+   * - ``held_abort``
+     - Twelve pairs of frames A and B from the workload's first street scene, with the default configuration and OBJECT_SHIFT 7. The sink is held from A's last complete beat until 500 cycles after B's last beat. A ends with a tlast on row 0 after three columns whose last has 16 to 24 stixels, then after one column by B's start-of-frame beat, after two by row 255 without tlast and after two by a tlast on row 100. Each B has two complete columns, object stixels and a group in column 0, and ends with a tlast on row 0.
+     - 14,714
+     - 1,501
+   * - ``profile_late``
+     - One complete frame of 384 columns of a street scene, with the default configuration and OBJECT_SHIFT 7. The top stixel of column 383 is ground with the case's profile and sky with row 0's profile word in row 255.
+     - 98,304
+     - 4,318
 
 The ``worst_column`` run holds ``m_axis_tready`` low for 8,000 cycles after the first object record of each frame, so about 255 object records queue behind the stalled sink.
 Sign-off accepts at most twelve bench runs, so a run can play a second case after the first one, from a clean core reset with ENABLE cleared: ``worst_column`` is followed by ``arbiter`` and ``exhaustion`` by ``free_slots``.
+``+test=`` also takes a list of tests separated by commas, which the run plays in that order in the same way: ``+test=aborts,held_abort``, ``+test=registers,profile_late`` and ``+test=core_reset,irq_core_reset``.
 The ``aborts`` run holds the sink low from before a one-beat aborted frame until the next frame's first column has been taken, so two trailers wait while that frame's stixels queue.
+
+Tests of the port faults
+------------------------
+
+Three tests drive, at the ports, an aborted frame behind a held output, a profile write just after a frame's last beat, and ``irq`` through a core reset alone.
+Each runs on its own as ``+test=NAME`` and, in sign-off, after another test of its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Checks
+   * - ``held_abort``
+     - The ``held_abort`` case at full rate, with the sink held over each pair of frames as the case says.
+     - Every record of every frame against the model, so each B's column 0 stixels, its objects and a trailer of two complete columns.
+   * - ``profile_late``
+     - The ``profile_late`` frame at full rate. ENABLE is cleared once column 201 starts. The last beat is offered when its accepting edge lies the chosen number of ``clk_core`` cycles before a ``clk_ctrl`` edge, and a write of row 0's profile word into PROFILE[255] has its AW and W accepted at that edge (the bench fails if they are not). Once the frame has drained, the same write is made again.
+     - At 3 cycles after the last beat the write must get SLVERR. At any offset it must either get SLVERR and leave PROFILE[255] as it was, or get OKAY with the word stored and the frame's records as the model computed them with the profile that the frame started with. The write after the drain must get OKAY and be stored. The counters and interrupt bits are checked at the end of each frame as for every case.
+   * - ``irq_core_reset``
+     - IRQ_STATUS cleared, IRQ_ENABLE = 0x2, a frame aborted by a tlast on row 1, then ``rst_core_n`` low for 16 ``clk_core`` cycles with ``rst_ctrl_n`` high.
+     - ``irq`` high at every ``clk_core`` edge from over 32 cycles before ``rst_core_n`` falls to over 72 after it rises; IRQ_STATUS reads 0x2 before, while ``rst_core_n`` is low and after; ``irq`` falls once FRAME_ABORTED is cleared; DISCARD_COUNT and FRAME_COUNT read 0 after the reset.
+
+``profile_late`` plays one frame for each offset of ``+offsets=FIRST:LAST``, each after a clean core reset, and the sign-off run plays the offset of 3 alone.
+A frame takes 786,432 cycles and about 4 s, so ``+test=profile_late +offsets=0:12``, which covers the window after the last beat, takes about 50 s and is run by hand.
+
+The four-state reset check (``make xcheck``) requires ``irq`` known from the first ``clk_core`` edge after the control domain's reset is seen, since ``irq`` registers the control domain's interrupt level, and ends with a core reset alone, through which every output must stay known.
 
 At three lanes every mutant of the sign-off set is caught (30 of 30), and 16 of the 20 control mutants, with 3 proved equivalent by the tool.
 The four control survivors cannot change what the ports see, and k-induction proofs show it.

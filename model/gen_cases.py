@@ -177,6 +177,12 @@ class Case:
     def operation(self, code):
         self.items.append(model.operation_item(code))
 
+    def hold_sink(self):
+        self.operation(model.OP_HOLD_SINK)
+
+    def release_sink(self, delay=0):
+        self.items.append(model.operation_item(model.OP_RELEASE_SINK) | delay)
+
     def run(self):
         block = model.Stx(keep_columns=True)
 
@@ -818,6 +824,104 @@ def check_random(check, case, block, extra):
     check(name, high >= len(case.column_log) // 2, f"only {high} columns depend on a ground cost above 2^15")
 
 
+# A frame aborted while the output is held
+# Each pair is a frame A and a frame B. The sink holds m_axis_tready low from A's last complete beat until
+# HELD_RELEASE cycles after B's last beat has been taken, and B's first column must come out whole. How many
+# records wait behind the held output when A ends depends on the size of A's last column, so A's last column is
+# taken from the street scene with each of a range of stixel counts. A is aborted by a tlast on row 0, by B's
+# start-of-frame beat, by row 255 without tlast and by a tlast in mid-column.
+HELD_ABORTS = [
+    # (columns of A, stixels in A's last column, how A ends)
+    *((3, size, "tlast row 0") for size in range(16, 25)),
+    (1, 20, "start of frame"),
+    (2, 21, "row 255 without tlast"),
+    (2, 19, "tlast row 100"),
+]
+HELD_RELEASE = 500
+
+
+def build_held_abort():
+    profile_ground, profile = street_profile()
+    config = model.Config(object_shift=7)
+    case = Case("held_abort", config, profile)
+    scene = workload_scenes(profile_ground)[0][0]
+    sizes = {}
+
+    def column_with(size, first):
+        column = first
+        while True:
+            if column not in sizes:
+                sizes[column] = len(model.process_column(scene.column(column), profile, config).stixels)
+            if sizes[column] == size:
+                return column
+            column += 1
+
+    for columns, size, ending in HELD_ABORTS:
+        last = column_with(size, columns - 1)
+        case.frame(scene, columns, pair=0, first_column=last - columns + 1)
+        case.hold_sink()
+        if ending == "tlast row 0":
+            case.short_column(scene.column(last + 1), 1)
+        elif ending == "row 255 without tlast":
+            case.partial_column(scene.column(last + 1), ROWS)
+        elif ending == "tlast row 100":
+            case.short_column(scene.column(last + 1), 101)
+        case.frame(scene, 2, pair=1, first_column=last + 1)
+        case.short_column(scene.column(last + 3), 1)
+        case.release_sink(HELD_RELEASE)
+    return case, {}
+
+
+def check_held_abort(check, case, block, extra):
+    name = case.name
+    trailers = [model.decode_record(frame.trailer) for frame in block.frames]
+    wanted = [count for columns, _, _ in HELD_ABORTS for count in (columns, 2)]
+    check(name, [t["columns"] for t in trailers] == wanted, f"complete columns {[t['columns'] for t in trailers]}")
+    check(name, all(t["aborted"] for t in trailers), "a frame was not aborted")
+    holds = [item >> 36 for item in case.items if item >> 36 in (model.OP_HOLD_SINK, model.OP_RELEASE_SINK)]
+    check(name, holds == [model.OP_HOLD_SINK, model.OP_RELEASE_SINK] * len(HELD_ABORTS), "holds and releases")
+    for (columns, size, _), first, second in zip(HELD_ABORTS, block.frames[0::2], block.frames[1::2]):
+        last = [entry for entry in case.column_log if entry["frame"] == first.index and entry["column"] == columns - 1]
+        check(name, len(last) == 1 and last[0]["stixels"] == size,
+              f"frame {first.index}: the last column does not have {size} stixels")
+        column0 = [entry for entry in case.column_log if entry["frame"] == second.index and entry["column"] == 0]
+        check(name, len(column0) == 1 and column0[0]["objects"] > 0,
+              f"frame {second.index}: column 0 has no object stixel")
+        check(name, any(group.first_column == 0 for group in second.closed_groups),
+              f"frame {second.index}: no group starts in column 0")
+
+
+# A profile write just after a frame's last beat
+# The testbench writes row 0's profile word into PROFILE[LATE_ROW] a few cycles after the frame's last beat. The
+# word must change the last column's records, so that a write that reaches the SRAM before the last cell has read
+# its word shows in the records.
+LATE_ROW = ROWS - 1
+
+
+def build_profile_late():
+    profile_ground, profile = street_profile()
+    config = model.Config(object_shift=7)
+    case = Case("profile_late", config, profile)
+    boxes = [Box(30, 89, 100, 124, 480, 24), Box(250, 261, 60, 107, 800, 40), Box(370, 383, 90, 124, 560, 16)]
+    scene = StreetScene(13001, profile_ground, boxes, confidence_min=config.confidence_min)
+    case.frame(scene, COLUMNS, pair=0)
+    return case, dict(scene=scene)
+
+
+def check_profile_late(check, case, block, extra):
+    name = case.name
+    frame = block.frames[0]
+    check(name, len(block.frames) == 1 and not frame.aborted and frame.columns == COLUMNS, "one complete frame")
+    beats = extra["scene"].column(COLUMNS - 1)
+    late = list(frame.profile)
+    late[LATE_ROW] = frame.profile[0]
+    kept = model.process_column(beats, frame.profile, frame.config).stixels
+    changed = model.process_column(beats, late, frame.config).stixels
+    check(name, kept[0].kind == model.GROUND and changed[0].kind == model.SKY,
+          f"the last column's top stixel is {model.CLASS_NAMES[kept[0].kind]} with the frame's profile and "
+          f"{model.CLASS_NAMES[changed[0].kind]} with row 0's word in row {LATE_ROW}")
+
+
 CASES = {
     "workload": (build_workload, check_workload),
     "aborts": (build_aborts, check_aborts),
@@ -831,6 +935,8 @@ CASES = {
     "random": (build_random, check_random),
     "free_slots": (build_free_slots, check_free_slots),
     "arbiter": (build_arbiter, check_arbiter),
+    "held_abort": (build_held_abort, check_held_abort),
+    "profile_late": (build_profile_late, check_profile_late),
 }
 
 

@@ -72,6 +72,8 @@ OP_CORE_RESET = 1
 OP_CONTROL_RESET = 2
 OP_DRAIN = 3
 OP_BOTH_RESETS = 4
+OP_HOLD_SINK = 5
+OP_RELEASE_SINK = 6
 
 
 def signed(value, bits):
@@ -796,6 +798,8 @@ class Stx:
         elif operation == OP_BOTH_RESETS:
             self.core_reset()
             self.reset_control()
+        elif operation in (OP_HOLD_SINK, OP_RELEASE_SINK):
+            pass  # the sink's timing changes no record
         else:
             raise ValueError(f"unknown operation {operation}")
 

@@ -19,6 +19,7 @@ module stx_tb;
   localparam int OBJECT_STALL_CYCLES = 8000;
   localparam int HOLD_AFTER_COLUMN = 1000;
   localparam int HOLD_LIMIT = 12000;
+  localparam int CASE_HOLD_STALL = 3000;
   localparam int QUIET_CYCLES = 3000;
   localparam int JITTER_CYCLES = 2500;
   localparam int CORE_RESET_CYCLES = 16;
@@ -30,6 +31,8 @@ module stx_tb;
   localparam logic [3:0] OP_CTRL_RESET = 4'd2;
   localparam logic [3:0] OP_DRAIN = 4'd3;
   localparam logic [3:0] OP_BOTH_RESETS = 4'd4;
+  localparam logic [3:0] OP_HOLD_SINK = 4'd5;
+  localparam logic [3:0] OP_RELEASE_SINK = 4'd6;
 
   // AXI4-Lite responses, plus a code for an access that the master's reset abandoned
   localparam int RESP_OKAY = 0;
@@ -163,7 +166,8 @@ module stx_tb;
   string test_name;
   string case_dir;
   string case_name;
-  string run_cases [$];
+  string run_label;
+  string run_tests [$];
   int unsigned seed;
   int ready_mode;
   bit input_gaps;
@@ -171,6 +175,7 @@ module stx_tb;
   bit stall_on_objects;
   int stall_cycles;
   bit sink_hold;
+  bit case_hold;
   int response_delay_max;
   bit failed;
   longint core_cycle;
@@ -490,7 +495,7 @@ module stx_tb;
         stall_left = stall_cycles;
         $display("m_axis_tready held low for %0d cycles from core cycle %0d", stall_cycles, core_cycle);
       end
-      if (sink_hold) begin
+      if (sink_hold || case_hold) begin
         next_ready = 1'b0;
       end else if (stall_left > 0) begin
         stall_left = stall_left - 1;
@@ -572,6 +577,7 @@ module stx_tb;
   // AXI4-Lite master
   // Every wait checks rst_ctrl_n, because the master is reset with the slave and abandons its access.
   longint write_accept_cycle;
+  longint write_accept_core_cycle;
   longint read_accept_cycle;
 
   task automatic response_delay();
@@ -584,10 +590,14 @@ module stx_tb;
     bit abandoned;
     longint address_cycle;
     longint data_cycle;
+    longint address_core_cycle;
+    longint data_core_cycle;
     int waited;
     abandoned = rst_ctrl_n !== 1'b1;
     address_cycle = 0;
     data_cycle = 0;
+    address_core_cycle = 0;
+    data_core_cycle = 0;
     response = RESP_ABANDONED;
     if (!abandoned) begin
       fork
@@ -615,6 +625,7 @@ module stx_tb;
             #(DRIVE_DELAY);
             s_axil_awvalid = 1'b0;
             address_cycle = ctrl_cycle;
+            address_core_cycle = core_cycle;
           end else begin
             abandoned = 1;
           end
@@ -644,6 +655,7 @@ module stx_tb;
             #(DRIVE_DELAY);
             s_axil_wvalid = 1'b0;
             data_cycle = ctrl_cycle;
+            data_core_cycle = core_cycle;
           end else begin
             abandoned = 1;
           end
@@ -652,6 +664,7 @@ module stx_tb;
     end
     if (!abandoned) begin
       write_accept_cycle = address_cycle > data_cycle ? address_cycle : data_cycle;
+      write_accept_core_cycle = address_core_cycle > data_core_cycle ? address_core_cycle : data_core_cycle;
       progress();
       response_delay();
       #(DRIVE_DELAY);
@@ -917,8 +930,25 @@ module stx_tb;
     end
   end
 
+  // A hold of the case's stimulus ends early when the input has waited CASE_HOLD_STALL cycles for s_axis_tready,
+  // because the stall of the held output may reach the input before the stimulus releases the sink.
+  int case_hold_wait;
+
+  always @(posedge clk_core) begin
+    if (case_hold && s_axis_tvalid === 1'b1 && s_axis_tready !== 1'b1)
+      case_hold_wait <= case_hold_wait + 1;
+    else
+      case_hold_wait <= 0;
+    if (case_hold && case_hold_wait >= CASE_HOLD_STALL) begin
+      $display("m_axis_tready released at core cycle %0d, after the input waited %0d cycles at beat %0d", core_cycle,
+               case_hold_wait, beats_accepted + 1);
+      case_hold = 0;
+    end
+  end
+
   // Stream driver
   int beats_accepted;
+  longint beat_accept_cycle;
   int longest_input_wait;
 
   task automatic offer_beat(input logic [1:0] user, input logic last, input logic [31:0] data);
@@ -938,6 +968,7 @@ module stx_tb;
     end while (s_axis_tready !== 1'b1);
     #(DRIVE_DELAY);
     s_axis_tvalid = 1'b0;
+    beat_accept_cycle = core_cycle;
     beats_accepted = beats_accepted + 1;
     if (waited > longest_input_wait)
       longest_input_wait = waited;
@@ -957,14 +988,21 @@ module stx_tb;
   endtask
 
   // Resets
+  longint core_pin_fall_cycle;
+  longint core_pin_rise_cycle;
+
   task automatic reset_pins(input int which, input int cycles);
     #(DRIVE_DELAY);
-    if (which != RESET_CTRL)
+    if (which != RESET_CTRL) begin
       rst_core_n = 1'b0;
+      core_pin_fall_cycle = core_cycle;
+    end
     if (which != RESET_CORE)
       rst_ctrl_n = 1'b0;
     repeat (cycles) @(posedge clk_core);
     #(DRIVE_DELAY);
+    if (which != RESET_CTRL)
+      core_pin_rise_cycle = core_cycle;
     rst_core_n = 1'b1;
     rst_ctrl_n = 1'b1;
     if (which != RESET_CORE)
@@ -1143,6 +1181,21 @@ module stx_tb;
           after_core_reset();
           after_ctrl_reset();
           run_setup(1);
+        end
+        OP_HOLD_SINK: begin
+          case_hold = 1;
+          $display("m_axis_tready held low from core cycle %0d, after input beat %0d", core_cycle, beats_accepted);
+        end
+        OP_RELEASE_SINK: begin
+          repeat (item[31:0]) begin
+            if (!case_hold)
+              break;
+            @(posedge clk_core);
+          end
+          if (case_hold)
+            $display("m_axis_tready released at core cycle %0d, after input beat %0d, %0d trailers waiting", core_cycle,
+                     beats_accepted, frames_ended - trailers_received);
+          case_hold = 0;
         end
         default:
           fail($sformatf("stim.hex item %0d has operation %0d", i, item[39:36]));
@@ -1695,6 +1748,260 @@ module stx_tb;
       after_core_reset();
   endtask
 
+  // Tests of a run
+  // Each test names its case (none for a test that makes its own stimulus) and the sink and source behaviour.
+  function automatic void configure_test(input string name);
+    case_name = name == "stall" ? "workload" : name;
+    ready_mode = READY_ALWAYS;
+    input_gaps = 0;
+    reset_jitter = 0;
+    stall_on_objects = 0;
+    stall_cycles = STALL_CYCLES;
+    case_hold = 0;
+    case (name)
+      "workload", "registers", "exhaustion", "free_slots", "held_abort", "profile_late": ;
+      "worst_column", "arbiter": stall_on_objects = 1;
+      "stall": ready_mode = READY_STALL;
+      "aborts", "union": ready_mode = READY_RANDOM;
+      "core_reset", "ctrl_reset", "both_resets": begin
+        ready_mode = READY_RANDOM;
+        reset_jitter = 1;
+      end
+      "random": begin
+        ready_mode = READY_RANDOM;
+        input_gaps = 1;
+      end
+      "irq_core_reset": case_name = "";
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endfunction
+
+  // ENABLE is cleared first, because the core refuses the next setup's profile writes while it is set
+  task automatic clean_core_reset(input string what);
+    @(posedge clk_ctrl);
+    write_register(ADDR_CTRL, 32'd0);
+    reset_pins(RESET_CORE, CORE_RESET_CYCLES);
+    after_core_reset();
+    @(posedge clk_ctrl);
+    wait_core_idle(what);
+  endtask
+
+  task automatic play_case();
+    expect_case_records();
+    @(posedge clk_ctrl);
+    run_setup(0);
+    if (case_name == "exhaustion") begin
+      write_register(ADDR_IRQ_ENABLE, {28'd0, IRQ_LABELS_EXHAUSTED | IRQ_SLOTS_EXHAUSTED});
+      check_irq(1'b0, "irq before any exhaustion");
+    end
+    @(posedge clk_core);
+    run_stimulus();
+    finish_case();
+    if (case_name == "exhaustion")
+      check_exhaustion_irq();
+  endtask
+
+  // A profile write just after a frame's last beat
+  // The profile_late case is one complete frame at full rate. ENABLE is cleared once column LATE_CLEAR_COLUMN
+  // starts, and a write of row 0's profile word into PROFILE[LATE_ROW], whose AW and W are accepted a given
+  // number of clk_core cycles after the frame's last beat, must either be refused with SLVERR and leave the word,
+  // or be performed without changing the frame's records, which the model computed with the profile that the
+  // frame started with. At LATE_OFFSET the last cell has not yet been taken by the DP, and the write must be
+  // refused. +offsets=FIRST:LAST plays one frame for each offset (3:3 by default), each after a clean core reset.
+  localparam int LATE_ROW = 255;
+  localparam int LATE_CLEAR_COLUMN = 201;
+  localparam int LATE_OFFSET = 3;
+
+  string late_text;
+  int late_first;
+  int late_last;
+
+  function automatic logic [31:0] setup_word(input logic [11:0] address);
+    for (int i = 0; i + 1 < SETUP_SIZE; i += 2) begin
+      if (case_setup[i] == 32'hFFFF_FFFF)
+        break;
+      if (case_setup[i] == 32'(address))
+        return case_setup[i + 1];
+    end
+    fail($sformatf("setup.hex of case %s writes no word to 0x%03h", case_name, address));
+    return 32'd0;
+  endfunction
+
+  task automatic late_frame(input int offset, input logic [31:0] old_word, input logic [31:0] new_word);
+    logic [39:0] item;
+    logic [31:0] word;
+    int response;
+    longint last_beat_cycle;
+
+    for (int i = 1; i <= stim_count; i++)
+      if (stim[i][39:36] != OP_BEAT)
+        fail($sformatf("stim.hex item %0d of case %s is not a beat", i, case_name));
+    fork
+      for (int i = 1; i < stim_count; i++) begin
+        item = stim[i];
+        send_beat(item[35:34], item[33], item[31:0]);
+      end
+      begin
+        wait (track_in_frame && track_column >= LATE_CLEAR_COLUMN);
+        write_register(ADDR_CTRL, 32'd0);
+      end
+    join
+
+    // The last beat is offered when s_axis_tready is high at an edge that lies offset cycles before a clk_ctrl
+    // edge. clk_ctrl is high after a clk_core edge exactly when that edge was a clk_ctrl edge.
+    while (s_axis_tready !== 1'b1 || clk_ctrl !== 1'(offset % 2)
+           || (offset == 0 && (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1))) begin
+      @(posedge clk_core);
+      #(DRIVE_DELAY);
+    end
+    item = stim[stim_count];
+    fork
+      offer_beat(item[35:34], item[33], item[31:0]);
+      begin
+        if (offset > 0)
+          repeat (offset) @(posedge clk_core);
+        axil_write(profile_address(LATE_ROW), new_word, 4'hF, ORDER_TOGETHER, response);
+      end
+    join
+    track_beat(item[35:34], item[33], enable_expected);
+    last_beat_cycle = beat_accept_cycle;
+    if (track_in_frame)
+      fail("profile_late: the frame is still open after the last beat of its case");
+    if (write_accept_core_cycle - last_beat_cycle != offset)
+      fail($sformatf("profile_late: the write's AW and W were accepted %0d clk_core cycles after the last beat, not %0d",
+                     write_accept_core_cycle - last_beat_cycle, offset));
+    $display("profile write accepted %0d clk_core cycles after the frame's last beat (core cycle %0d): %s", offset,
+             last_beat_cycle, response_name(response));
+    if (response != RESP_OKAY && response != RESP_SLVERR)
+      fail($sformatf("profile write %0d cycles after the frame's last beat got %s", offset, response_name(response)));
+    if (offset == LATE_OFFSET && response != RESP_SLVERR)
+      fail($sformatf("profile write accepted %0d clk_core cycles after the frame's last beat got %s, expected SLVERR",
+                     offset, response_name(response)));
+
+    // The frame's records are checked as they arrive, against the profile that the frame started with
+    wait_trailers(frames_ended);
+    @(posedge clk_ctrl);
+    wait_core_idle("after the frame of profile_late");
+    read_register(profile_address(LATE_ROW), word);
+    if (response == RESP_SLVERR && word !== old_word)
+      fail($sformatf("profile write %0d cycles after the frame's last beat got SLVERR, but PROFILE[%0d] reads 0x%08h, not the old word 0x%08h",
+                     offset, LATE_ROW, word, old_word));
+    if (response == RESP_OKAY && word !== new_word)
+      fail($sformatf("profile write %0d cycles after the frame's last beat got OKAY, but PROFILE[%0d] reads 0x%08h, not the new word 0x%08h",
+                     offset, LATE_ROW, word, new_word));
+    if (word !== old_word)
+      write_expect(profile_address(LATE_ROW), old_word, 4'hF, ORDER_TOGETHER, RESP_OKAY, "profile word put back");
+  endtask
+
+  task automatic test_profile_late();
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    old_word = setup_word(profile_address(LATE_ROW));
+    new_word = setup_word(profile_address(0));
+    if (old_word == new_word)
+      fail("profile_late: rows 0 and 255 of the profile hold the same word");
+    for (int offset = late_first; offset <= late_last; offset++) begin
+      if (offset > late_first)
+        clean_core_reset("before the next frame of profile_late");
+      expect_case_records();
+      @(posedge clk_ctrl);
+      run_setup(offset > late_first);
+      @(posedge clk_core);
+      cycle_limit = core_cycle + 1000000 + 12 * longint'(stim_count);
+      late_frame(offset, old_word, new_word);
+      finish_case();
+    end
+
+    // Once the frame has drained, the same write is performed
+    write_expect(profile_address(LATE_ROW), new_word, 4'hF, ORDER_TOGETHER, RESP_OKAY,
+                 "profile write once the frame has drained");
+    read_expect(profile_address(LATE_ROW), new_word, 32'hFFFF_FFFF, RESP_OKAY,
+                "PROFILE after the write once the frame has drained");
+  endtask
+
+  // irq through a core reset alone
+  // FRAME_ABORTED is enabled and set by an aborted trailer. irq is a level of the control domain's registers, which
+  // the core reset leaves as they are, so it must stay high in every clk_core cycle before, during and after
+  // rst_core_n is low.
+  bit irq_watch;
+  string irq_watch_what;
+  longint watch_start_cycle;
+
+  always @(posedge clk_core) begin
+    if (irq_watch && irq !== 1'b1) begin
+      if (core_pin_fall_cycle <= watch_start_cycle)
+        irq_watch_what = "before the core reset";
+      else if (rst_core_n !== 1'b1)
+        irq_watch_what = $sformatf("%0d clk_core edges after rst_core_n fell", core_cycle - core_pin_fall_cycle);
+      else
+        irq_watch_what = $sformatf("%0d clk_core edges after rst_core_n fell and %0d after it rose",
+                                   core_cycle - core_pin_fall_cycle, core_cycle - core_pin_rise_cycle);
+      fail($sformatf("irq is %b %s, with FRAME_ABORTED set and enabled (IRQ_STATUS keeps its value in a core reset)",
+                     irq, irq_watch_what));
+    end
+  end
+
+  task automatic test_irq_core_reset();
+    logic [31:0] value;
+    // Bits left by the tests before
+    write_register(ADDR_IRQ_STATUS, 32'h0000_000F);
+    done_must = 0;
+    done_may = 0;
+    aborted_must = 0;
+    aborted_may = 0;
+    ungrouped_or_cut = 0;
+    check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing every bit");
+    write_register(ADDR_IRQ_ENABLE, {28'd0, IRQ_FRAME_ABORTED});
+    check_irq(1'b0, "irq with IRQ_STATUS clear");
+
+    // A frame aborted by a tlast on row 1
+    write_register(ADDR_CTRL, 32'd1);
+    expect_record(4'd0, empty_trailer(1'b0, frames_started));
+    send_beat(2'b01, 1'b0, 32'h0000_0000);
+    send_beat(2'b00, 1'b1, 32'h0000_0000);
+    write_register(ADDR_CTRL, 32'd0);
+    wait_trailers(frames_ended);
+    @(posedge clk_ctrl);
+    wait_core_idle("after the aborted frame");
+    check_register(ADDR_IRQ_STATUS, {28'd0, IRQ_FRAME_ABORTED}, "IRQ_STATUS after the aborted trailer");
+    check_irq(1'b1, "irq with FRAME_ABORTED set and enabled");
+
+    irq_watch = 1;
+    watch_start_cycle = core_cycle;
+    repeat (32) @(posedge clk_core);
+    @(posedge clk_ctrl);
+    fork
+      reset_pins(RESET_CORE, CORE_RESET_CYCLES);
+      begin
+        repeat (3) @(posedge clk_ctrl);
+        check_register(ADDR_IRQ_STATUS, {28'd0, IRQ_FRAME_ABORTED}, "IRQ_STATUS while rst_core_n is low");
+        if (rst_core_n !== 1'b0)
+          fail("irq_core_reset: the read of IRQ_STATUS in the core reset ended after it");
+      end
+    join
+    after_core_reset();
+    repeat (64) @(posedge clk_core);
+    @(posedge clk_ctrl);
+    check_register(ADDR_IRQ_STATUS, {28'd0, IRQ_FRAME_ABORTED}, "IRQ_STATUS after the core reset");
+    repeat (8) @(posedge clk_core);
+    irq_watch = 0;
+    $display("irq stayed high from %0d clk_core cycles before rst_core_n fell to %0d after it rose",
+             core_pin_fall_cycle - watch_start_cycle, core_cycle - core_pin_rise_cycle);
+
+    // The level still follows IRQ_STATUS
+    write_expect(ADDR_IRQ_STATUS, {28'd0, IRQ_FRAME_ABORTED}, 4'hF, ORDER_TOGETHER, RESP_OKAY, "W1C");
+    aborted_must = 0;
+    aborted_may = 0;
+    check_register(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after W1C");
+    check_irq(1'b0, "irq once FRAME_ABORTED is cleared");
+    write_register(ADDR_IRQ_ENABLE, 32'd0);
+    check_register(ADDR_DISCARD_COUNT, 32'd0, "DISCARD_COUNT after the core reset");
+    check_register(ADDR_FRAME_COUNT, 32'd0, "FRAME_COUNT after the core reset");
+    read_register(ADDR_STATUS, value);
+    if (value[2:0] != 3'd0)
+      fail($sformatf("STATUS 0x%08h once the core reset has ended", value));
+  endtask
+
   // Main sequence
   initial begin
     failed = 0;
@@ -1751,6 +2058,15 @@ module stx_tb;
     stall_cycles = STALL_CYCLES;
     stall_on_objects = 0;
     sink_hold = 0;
+    case_hold = 0;
+    case_hold_wait = 0;
+    irq_watch = 0;
+    irq_watch_what = "";
+    watch_start_cycle = 0;
+    beat_accept_cycle = 0;
+    write_accept_core_cycle = 0;
+    core_pin_fall_cycle = 0;
+    core_pin_rise_cycle = 0;
     hold_used = 0;
     hold_frames = 0;
     hold_start_cycle = 0;
@@ -1784,8 +2100,9 @@ module stx_tb;
     longest_input_wait = 0;
 
     // Options
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    // +test= names one test, or several separated by commas, which the run plays in that order
+    if (!$value$plusargs("test=%s", run_label))
+      run_label = "workload";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
@@ -1796,41 +2113,39 @@ module stx_tb;
       main_random_state = 1;
     if (ready_random_state == 0)
       ready_random_state = 1;
-    run_cases = '{test_name == "stall" ? "workload" : test_name};
-    ready_mode = READY_ALWAYS;
-    input_gaps = 0;
-    reset_jitter = 0;
-    case (test_name)
-      "workload", "registers", "free_slots": ready_mode = READY_ALWAYS;
-      "exhaustion": begin
-        ready_mode = READY_ALWAYS;
-        run_cases.push_back("free_slots");
+    if (!$value$plusargs("offsets=%s", late_text))
+      late_text = "3:3";
+    if ($sscanf(late_text, "%d:%d", late_first, late_last) != 2 || late_first < 0 || late_last < late_first)
+      fail($sformatf("+offsets=%s is not FIRST:LAST", late_text));
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= run_label.len(); i++) begin
+        if (i == run_label.len() || run_label[i] == ",") begin
+          run_tests.push_back(name);
+          // Two cases each bring a second case into their run
+          if (name == "exhaustion")
+            run_tests.push_back("free_slots");
+          if (name == "worst_column")
+            run_tests.push_back("arbiter");
+          name = "";
+        end else begin
+          name = {name, run_label.substr(i, i)};
+        end
       end
-      "worst_column", "arbiter": begin
-        ready_mode = READY_ALWAYS;
-        stall_on_objects = 1;
-        if (test_name == "worst_column")
-          run_cases.push_back("arbiter");
-      end
-      "stall": ready_mode = READY_STALL;
-      "aborts", "union": ready_mode = READY_RANDOM;
-      "core_reset", "ctrl_reset", "both_resets": begin
-        ready_mode = READY_RANDOM;
-        reset_jitter = 1;
-      end
-      "random": begin
-        ready_mode = READY_RANDOM;
-        input_gaps = 1;
-      end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    case_name = run_cases[0];
-    load_case();
+    end
+    foreach (run_tests[i])
+      configure_test(run_tests[i]);
+    test_name = run_tests[0];
+    configure_test(test_name);
+    stim_count = 0;
+    if (case_name != "")
+      load_case();
     cycle_limit = 1000000 + 12 * longint'(stim_count);
 
     // Power-on reset, both domains, from whatever state the design starts in
     repeat (32) @(posedge clk_core);
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, 2.0 * half_period);
+    $display("test %s, seed %0d, clk_core period %0.3f ns", run_label, seed, 2.0 * half_period);
     @(posedge clk_ctrl);
     #(DRIVE_DELAY);
     rst_core_n = 1'b1;
@@ -1838,44 +2153,34 @@ module stx_tb;
     ctrl_release_cycle = ctrl_cycle + 1;
     repeat (8) @(posedge clk_ctrl);
 
-    case (test_name)
-      "registers": register_tests();
-      "core_reset": sweep_reset(RESET_CORE);
-      "ctrl_reset": sweep_reset(RESET_CTRL);
-      "both_resets": sweep_reset(RESET_BOTH);
-      default: ;
-    endcase
-
-    // The cases of the run, each after the previous one from a clean core reset
-    foreach (run_cases[i]) begin
+    // The tests of the run, each after the previous one from a clean core reset
+    foreach (run_tests[i]) begin
       if (i > 0) begin
-        // ENABLE is cleared first, because the core refuses the next setup's profile writes while it is set
-        @(posedge clk_ctrl);
-        write_register(ADDR_CTRL, 32'd0);
-        reset_pins(RESET_CORE, CORE_RESET_CYCLES);
-        after_core_reset();
-        @(posedge clk_ctrl);
-        wait_core_idle($sformatf("before case %s", run_cases[i]));
-        case_name = run_cases[i];
-        load_case();
+        clean_core_reset($sformatf("before test %s", run_tests[i]));
+        test_name = run_tests[i];
+        configure_test(test_name);
+        stim_count = 0;
+        if (case_name != "")
+          load_case();
         cycle_limit = core_cycle + 1000000 + 12 * longint'(stim_count);
       end
 
-      expect_case_records();
-      @(posedge clk_ctrl);
-      run_setup(0);
-      if (case_name == "exhaustion") begin
-        write_register(ADDR_IRQ_ENABLE, {28'd0, IRQ_LABELS_EXHAUSTED | IRQ_SLOTS_EXHAUSTED});
-        check_irq(1'b0, "irq before any exhaustion");
-      end
-      @(posedge clk_core);
-      run_stimulus();
-      finish_case();
-      if (case_name == "exhaustion")
-        check_exhaustion_irq();
+      case (test_name)
+        "registers": register_tests();
+        "core_reset": sweep_reset(RESET_CORE);
+        "ctrl_reset": sweep_reset(RESET_CTRL);
+        "both_resets": sweep_reset(RESET_BOTH);
+        default: ;
+      endcase
+
+      case (test_name)
+        "profile_late": test_profile_late();
+        "irq_core_reset": test_irq_core_reset();
+        default: play_case();
+      endcase
     end
 
-    if (test_name == "workload") begin
+    if (run_tests[0] == "workload") begin
       if (column_intervals == 0)
         fail("no steady-state column was measured");
       $display("FIGURE column_cycles %0d", (column_cycle_sum + column_intervals - 1) / column_intervals);

@@ -84,18 +84,30 @@ module stx_xcheck_tb;
   always @(posedge clk_core) if (core_edges >= 0 && core_edges < 3) core_edges++;
   always @(posedge clk_ctrl) if (ctrl_edges >= 0 && ctrl_edges < 3) ctrl_edges++;
 
+  // irq registers the control domain's interrupt level at clk_core edges, so it is known from the first
+  // clk_core edge after the control domain's reset is seen, and a core reset alone leaves it known.
+  bit irq_armed = 1'b0;
+  bit irq_known = 1'b0;
+
+  always @(negedge rst_ctrl_n) begin
+    irq_armed = 1'b0;
+    irq_known = 1'b0;
+  end
+  always @(negedge clk_core) if (ctrl_edges >= 3) irq_armed = 1'b1;
+  always @(posedge clk_core) if (irq_armed) irq_known = 1'b1;
+
   task automatic fail(input string message);
     $display("FAIL: %t: %s", $realtime, message);
     failures++;
   endtask
 
-  function automatic string unknown_outputs(input bit core_known, input bit ctrl_known);
+  function automatic string unknown_outputs(input bit core_known, input bit ctrl_known, input bit irq_checked);
     string names = "";
+    if (irq_checked && $isunknown(irq)) names = {names, " irq"};
     if (core_known) begin
       if ($isunknown(s_axis_tready)) names = {names, " s_axis_tready"};
       if ($isunknown(m_axis_tvalid)) names = {names, " m_axis_tvalid"};
       if ($isunknown(m_axis_tlast)) names = {names, " m_axis_tlast"};
-      if ($isunknown(irq)) names = {names, " irq"};
       if ($isunknown(scan_out)) names = {names, " scan_out"};
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) names = {names, " m_axis_tdata"};
     end
@@ -116,7 +128,7 @@ module stx_xcheck_tb;
   // Only the first failing sample is reported to keep the log short.
   always @(negedge clk_core) begin
     string names;
-    names = unknown_outputs(core_edges >= 3, ctrl_edges >= 3);
+    names = unknown_outputs(core_edges >= 3, ctrl_edges >= 3, irq_known);
     if (names != "" && !x_reported) begin
       x_reported = 1'b1;
       fail($sformatf("unknown output(s):%s", names));
@@ -247,8 +259,18 @@ module stx_xcheck_tb;
 
     repeat (IDLE_CYCLES) @(posedge clk_core);
 
+    // Core reset alone: the control domain and irq stay known throughout
+    if (!irq_known) fail("irq was never checked");
+    after_edge(0);
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    if (!irq_known) fail("irq was not checked through the core reset");
+
     if (failures == 0) begin
-      $display("PASS: control outputs known from the third edge after reset, ID 0x%08h", data);
+      $display("PASS: control outputs known from the third edge after reset, irq from the first clk_core edge after the control reset, and through a core reset alone, ID 0x%08h", data);
       $finish;
     end
     $fatal(1, "%0d failure(s)", failures);
