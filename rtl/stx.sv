@@ -104,6 +104,7 @@ module stx #(
   logic [31:0] prof_read_data;
 
   logic        frame_active;
+  logic        cell_waiting;
   logic        core_busy;
   logic        frame_done_event;
   logic        frame_aborted_event;
@@ -121,7 +122,7 @@ module stx #(
   logic        objacc_busy;
   logic        axis_out_busy;
 
-  assign core_busy = frame_active | prefix_busy | dp_busy | backtrack_busy | merge_busy | objacc_busy | axis_out_busy;
+  assign core_busy = frame_active | cell_waiting | prefix_busy | dp_busy | backtrack_busy | merge_busy | objacc_busy | axis_out_busy;
 
   stx_regs #(
     .LANES (LANES)
@@ -220,6 +221,7 @@ module stx #(
     .discard_count        (discard_count),
     .frame_active         (frame_active),
     .enable_sampled       (enable_sampled),
+    .cell_waiting         (cell_waiting),
     .bank_busy            (bank_busy),
     .token_empty          (token_empty),
     .row_done             (row_done),
@@ -262,6 +264,7 @@ module stx #(
     .cell_bank            (cell_bank),
     .frame_confidence_min (frame_confidence_min),
     .enable_sampled       (enable_sampled),
+    .cell_waiting         (cell_waiting),
     .frame_active         (frame_active),
     .ctrl_in_reset        (ctrl_in_reset),
     .prof_req             (prof_req),

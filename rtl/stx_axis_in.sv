@@ -32,6 +32,7 @@ module stx_axis_in
   output logic [31:0] discard_count,
   output logic        frame_active,
   output logic        enable_sampled,
+  output logic        cell_waiting,
 
   input  logic [1:0]  bank_busy,
   input  logic        token_empty,
@@ -199,7 +200,10 @@ module stx_axis_in
   logic [3:0] pace;
   logic drained;
 
-  assign drained = (in_flight == '0) && token_empty;
+  // The abort token enters backtrack's queue one cycle after send_abort, so the queue is not empty
+  // while frame_abort is high. Two column tokens fill the queue and an abort token holds no bank,
+  // so a frame's first cell must not pass in that cycle.
+  assign drained = (in_flight == '0) && token_empty && !frame_abort;
   assign send_abort = abort_pending && drained;
 
   always_comb begin
@@ -283,6 +287,9 @@ module stx_axis_in
   logic hold_free_next;
 
   assign hold_free_next = (!take_cell && (!hold_valid || cell_valid)) || release_cell;
+
+  // A frame's last cell can wait here after frame_active has fallen
+  assign cell_waiting = hold_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -243,12 +243,9 @@ module stx_axis_out #(
     end
   end
 
+  // The interrupt level belongs to the control domain, so the core reset leaves it alone
   always_ff @(posedge clk) begin
-    if (reset) begin
-      irq <= 1'b0;
-    end else begin
-      irq <= irq_level;
-    end
+    irq <= irq_level;
   end
 
   assign axis_out_busy = !stixel_empty || !object_empty || m_axis_tvalid;

@@ -18,6 +18,7 @@ module stx_prefix
 
   input  logic        enable_sampled,
   input  logic        frame_active,
+  input  logic        cell_waiting,
   input  logic        ctrl_in_reset,
   input  logic        prof_req,
   input  logic        prof_write,
@@ -161,7 +162,7 @@ module stx_prefix
   logic       access_write;
 
   assign request_open = prof_req && !prof_ack && (access_stage == '0) && !ctrl_in_reset;
-  assign request_allowed = !enable_sampled && !frame_active && !prefix_busy;
+  assign request_allowed = !enable_sampled && !frame_active && !cell_waiting && !prefix_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
