@@ -101,7 +101,9 @@ A column is 256 beats, from row 0 (the first beat) to row 255, and ``tlast`` mar
 A frame is 384 columns, numbered 0 to 383, and its first beat has ``tuser[0]`` set.
 ``tuser[1]`` is sampled from the first beat of the frame and ignored on the others.
 
-The block takes beats at the rate of its DP, one row every ``ceil(24 / LANES)`` cycles (8 at the built three lanes), and holds ``s_axis_tready`` low in between.
+The block takes beats at the rate of its DP, one row every ``R = ceil(24 / LANES)`` cycles (8 at the built three lanes), so a column takes ``256 * R`` cycles (2,048) at full rate.
+One beat can wait inside the block ahead of the DP, so a beat can be taken as soon as 3 cycles after the one before it (the beat after a start-of-frame beat, for example), but never sooner than ``R + 3`` cycles (11 at three lanes) after the beat before that one.
+``s_axis_tready`` is low in the cycle after every accepted beat, so beats outside a frame are discarded at one every two cycles.
 ``s_axis_tready`` never depends combinationally on ``s_axis_tvalid``.
 
 Framing rules, in the order that they are applied to each beat:
@@ -112,11 +114,11 @@ Framing rules, in the order that they are applied to each beat:
    * - Condition
      - Outcome
    * - no frame in progress, beat with ``tuser[0] = 1`` and ENABLE set
-     - a frame starts with this beat as row 0 of column 0; the configuration registers are sampled in the same cycle
+     - a frame starts with this beat as row 0 of column 0, and its ``tlast`` is ignored; the configuration registers are sampled in the same cycle
    * - no frame in progress, any other beat
      - the beat is discarded and DISCARD_COUNT counts it
    * - frame in progress, beat with ``tuser[0] = 1``
-     - the frame is aborted (its partial column is dropped); the beat is then handled as if no frame were in progress
+     - the frame is aborted (its partial column is dropped); the beat is then handled as if no frame were in progress, so it can start the next frame, whatever its ``tlast``
    * - frame in progress, ``tlast = 1`` on a row below 255
      - the frame is aborted; the beat is dropped and not counted
    * - frame in progress, row 255 with ``tlast = 0``
@@ -151,7 +153,7 @@ Output stream
      - Set on the trailer record only
    * - ``irq``
      - out
-     - Interrupt, active high, level: OR of IRQ_STATUS and IRQ_ENABLE
+     - Interrupt, active high, level. High while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is set
 
 ``m_axis_tvalid`` and ``m_axis_tdata`` come from registers, and once ``m_axis_tvalid`` is high the beat is held until ``m_axis_tready`` is sampled high.
 
@@ -317,17 +319,17 @@ Registers
      - DISCARD_COUNT
      - RO
      - 0
-     - beats discarded since the core reset, saturating
+     - ``[31:0]`` beats discarded since the core reset, saturating at 0xFFFF_FFFF
    * - 0x028
      - FRAME_COUNT
      - RO
      - 0
-     - trailers sent since the core reset, saturating
+     - ``[31:0]`` trailers sent since the core reset, saturating at 0xFFFF_FFFF
    * - 0x02C
      - UNGROUPED_COUNT
      - RO
      - 0
-     - object stixels left ungrouped since the core reset, saturating
+     - ``[31:0]`` object stixels left ungrouped since the core reset, saturating at 0xFFFF_FFFF
    * - 0x030
      - ID
      - RO
@@ -336,18 +338,24 @@ Registers
    * - 0x400 to 0x7FC
      - PROFILE[0..255]
      - RW, see below
-     - undefined
+     - undefined at power-up, then kept through both resets
      - ``[11:0]`` ground disparity of row n, ``[19:12]`` ground tolerance of row n, ``[31:20]`` stored and read back, unused
 
+Bits that no field names read as 0 and ignore writes, except PROFILE ``[31:20]``, which is stored.
 The RW registers take ``wstrb`` byte by byte.
 IRQ_STATUS bits are set by core events and cleared by writing 1; a set and a clear in the same cycle leave the bit set.
+All four bits sit in byte lane 0, so a write with ``wstrb[0]`` clear clears nothing.
 FRAME_DONE and FRAME_ABORTED are set when a trailer leaves the output stream, by its aborted flag.
+The bit is set at the first ``clk_ctrl`` edge after the trailer's handshake, and an enabled bit raises ``irq`` 2 or 3 ``clk_core`` cycles after the handshake.
+``irq`` falls 3 ``clk_core`` cycles after the ``clk_ctrl`` edge that accepts a clearing write (the later of AW and W), which is before the write's B response can be accepted.
 LABELS_EXHAUSTED and SLOTS_EXHAUSTED are set when an object stixel is left ungrouped for that reason.
 The three counters live in the core clock domain and are reset by the core reset only.
-FRAME_ACTIVE is set while the input is inside a frame; CORE_BUSY while any column, record or frame end is still in the core.
+FRAME_ACTIVE is set while the input is inside a frame.
+CORE_BUSY is set while a frame is in progress, whether or not anything of it has reached the core yet, and while any cell, column, record or frame end is still in the core.
 CORE_IN_RESET follows the core reset through a two-flop synchronizer.
-The penalties, COST_CONFIG and MATCH_CONFIG are sampled by the core in the cycle that accepts a frame's first beat and hold for the whole frame.
-A register write whose B response came before that beat was accepted applies to the frame; one whose AW and W were accepted after it applies to the next frame; one in between applies to either.
+A start-of-frame beat starts a frame only if CTRL.ENABLE is set when the beat is decided, and the penalties, COST_CONFIG and MATCH_CONFIG are sampled in that cycle and hold for the whole frame.
+For each of these registers, a write whose B response came before the beat was accepted applies to that beat, and one whose AW and W were accepted after it applies only from the next start-of-frame beat on.
+A write in between can apply to either.
 
 Profile access
 ~~~~~~~~~~~~~~
@@ -361,7 +369,7 @@ Software reaches it through a request that ``clk_ctrl`` logic sends to the core,
    * - Core state when the request is decided
      - Outcome
    * - ENABLE clear, no frame in progress, the prefix pipeline empty, core not in reset
-     - performed: a write stores the bytes given by ``wstrb``, a read returns the word; OKAY
+     - performed: a write stores the bytes given by ``wstrb``, a read returns the word; OKAY, unless a core reset cuts the access first (see Resets seen from the ports)
    * - otherwise
      - not performed: SLVERR, read data 0
 
@@ -380,7 +388,7 @@ Resets seen from the ports
      - Control domain
    * - ``rst_core_n`` alone
      - ``s_axis_tready`` and ``m_axis_tvalid`` low while the internal reset is seen; records in flight and queued are lost; no trailer for the cut frame; the frame number, counters and groups restart from 0; beats are then discarded and counted up to the next start-of-frame beat
-     - registers keep their values; a profile access in progress or started during the reset gets SLVERR; CORE_IN_RESET is set
+     - registers keep their values; a profile access in progress or started during the reset gets SLVERR, even one that the core had already performed, so after such a write the profile word holds either its old or its new value; CORE_IN_RESET is set
    * - ``rst_ctrl_n`` alone
      - the frame in progress finishes with the configuration that it sampled, and then no new frame starts, because ENABLE is clear
      - every AXI4-Lite ready is low; registers return to their reset values; an accepted transfer is abandoned, which is allowed because the master is reset with it

@@ -67,7 +67,11 @@ With ``dX = X[b] - X[a]`` and the reciprocal table ``recip[L] = ceil(65536 / L)`
    sky     = dSK + PENALTY_SKY
 
 ``dSD * mean`` is the object multiplier of a lane.
-Because ``mean`` is rounded down, ``var`` carries up to ``L * mean`` of rounding on top of the true variance, which for flat objects near disparity 240 is larger than the noise, so OBJECT_SHIFT is normally set to 7 or more (the workload case uses 7).
+The product is rounded down but ``recip[L]`` is rounded up, so ``mean`` can lie on either side of ``dSD / L``, by less than one step for every ``L`` and ``dSD``.
+Below it, ``var`` exceeds the true sum of squared deviations by less than ``dSD``.
+Above it, which happens only for lengths that are not powers of two, ``var`` falls short of that sum by less than ``dSD`` and can reach the clamp at 0.
+For example, rows 0 to 22 alternating disparity 1,280 and 1,284 give ``dSD = 29,484``, ``mean = 1,282`` (exactly 1,281.91) and ``dSQ - dSD * mean = -2,472`` against a true 91.8, so ``var`` is 0.
+An error of up to ``dSD`` is larger than the noise of flat objects near disparity 240, so OBJECT_SHIFT is normally set to 7 or more (the workload case uses 7).
 Every cost fits 21 bits.
 
 Dynamic programme
@@ -198,9 +202,16 @@ The commands act as follows, where ``x`` is a stixel and ``e`` an entry:
 The LFSR starts at 0xACE1 after a core reset and after each trailer, and one step is ``s = ((s << 1) | (s[15] ^ s[13] ^ s[12] ^ s[10])) & 0xFFFF``.
 Once ``n`` has saturated, ADD behaves as a running average with weight 1/512.
 
-Because the dither has zero mean, the error of a mean against the exact mean of a group's stixel values stays small.
-For a group of up to 511 stixels it has a standard deviation of about ``(1/16) * sqrt(n / 3)`` steps of 1/8, which is under 1/8 of a disparity step at ``n = 384``.
-When the model writes a case, it checks the mean of every group of up to 511 stixels against the exact mean of its stixels' values and fails beyond 2 (in 1/16 pixel); the testbench then requires the RTL to match the model bit for bit.
+The dither has zero mean, so the means do not drift (the floor in ``Q`` is worth less than 0.07 of 1/16 pixel over a whole group), but every update still rounds.
+With ``f`` the fraction of ``Q / 256``, the rounding error of an update has a variance of ``f * (1 - f)`` steps squared, 1/6 on average and at most 1/4.
+The error made at the k-th stixel of a group still weighs ``k / n`` in the mean of ``n`` stixels, so with independent dithers the mean spreads by about ``sqrt(n / 18)`` steps of 1/8, which is 0.58 (in 1/16 pixel) at ``n = 384``.
+Successive dithers of the LFSR are shifted copies of each other, and a group whose updates follow each other directly spreads further: a simulation of the update alone, 1,500 groups of 384 stixels each started at a random LFSR state, gives 0.82 RMS.
+The object record then rounds the mean to 1/16 pixel.
+Through the model, 2,769 groups of 300 to 511 stixels, each a band of 12 stacked object stixels a column over 50 to 62 columns with every other column shifted by half a stixel and disparities within 40 of a base (DEPTH_TOL 90), came out 0.55 RMS from the exact mean of their stixels, and the worst, a group of 445, 2.32 above it, where the RTL gives the same record.
+
+When the model writes a case, it checks the mean of every group of up to 511 stixels against the exact mean of its stixels' values and fails beyond 2 (in 1/16 pixel).
+That limit is a check on the committed cases, not a bound that every group meets.
+The testbench requires the RTL to match the model bit for bit.
 
 Units
 -----
@@ -262,7 +273,15 @@ Since row ``r + 1`` issues its length-1 candidate ``R >= 4`` cycles after row ``
 Each row needs ``P[r]`` before it issues, so the input is paced by the DP through ``s_axis_tready``, and a zero vector goes into the window as ``P[0]`` ahead of every column.
 A column therefore takes ``256 * R`` cycles of DP and up to 64 more for filling and draining the lanes and for the change of column, 2,112 at three lanes.
 Backtrack, merge and the object accumulator of column ``n`` run during the DP of column ``n + 1``.
+They need no further input, so a complete column's records leave even when no more beats come.
+With the second workload frame played one column at a time and the output free, a column's first record leaves 49 cycles after its last beat and its last record, the object records of the groups that it closes included, 82 to 206 cycles after it.
 If they fall behind, the DP waits for a free column bank and the stall reaches the input.
+Merge and the accumulator take about 42 cycles for each one-row object stixel that matches one stixel of the previous column, its step in the close sweep of the next column included, and unions and longer finds add to that.
+At three lanes a column therefore keeps its 2,048 cycles with up to 51 such stixels and sky above them (27 at six lanes, in 1,024 cycles), and a column of 256 of them takes 10,622 cycles.
+
+At every frame end merge looks up all 256 slots, two cycles a slot, before the trailer.
+Frame ends that follow each other faster than that hold back the input: 4,100 one-beat frames, each aborted by the next start-of-frame beat, take 2,109,479 cycles from the first start-of-frame beat to the last, 515 cycles a frame.
+A single frame end does not hold back the next frame, whose first cell waits only for the DP and the token queue to empty: after the normal end of the first workload frame the second frame's second beat is taken 27 cycles after its first.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,7 @@ Cases
 ``model/gen_cases.py`` writes every case folder from the reference model in a few seconds.
 While it writes them, it checks that each case does what it is meant to do and that the mean disparity and flow of every closed group of up to 511 stixels lie within 2 (in 1/16 pixel) of the exact mean of its stixels.
 It exits non-zero when any check fails.
+The limit of 2 holds for the committed cases and is not a bound of the arithmetic, which can take a large group further from its exact mean (specification, Object accumulator), so a new case can fail it while RTL and model still agree.
 Every case except ``workload`` and ``profile_late`` ends its last frame with a short column, so no frame is left open and only those two contain normal frame ends.
 
 .. list-table::
