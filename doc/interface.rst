@@ -103,6 +103,7 @@ A frame is 384 columns, numbered 0 to 383, and its first beat has ``tuser[0]`` s
 
 The block takes beats at the rate of its DP, one row every ``R = ceil(24 / LANES)`` cycles (8 at the built three lanes), so a column takes ``256 * R`` cycles (2,048) at full rate.
 One beat can wait inside the block ahead of the DP, so a beat can be taken as soon as 3 cycles after the one before it (the beat after a start-of-frame beat, for example), but never sooner than ``R + 3`` cycles (11 at three lanes) after the beat before that one.
+A frame's first beat waits there until the frame before it has left the DP and backtrack has taken its last column or abort token, so while the sink holds ``m_axis_tready`` low after an abort, the input can stall behind the next frame's first beat.
 ``s_axis_tready`` is low in the cycle after every accepted beat, so beats outside a frame are discarded at one every two cycles.
 ``s_axis_tready`` never depends combinationally on ``s_axis_tvalid``.
 
@@ -352,6 +353,7 @@ LABELS_EXHAUSTED and SLOTS_EXHAUSTED are set when an object stixel is left ungro
 The three counters live in the core clock domain and are reset by the core reset only.
 FRAME_ACTIVE is set while the input is inside a frame.
 CORE_BUSY is set while a frame is in progress, whether or not anything of it has reached the core yet, and while any cell, column, record or frame end is still in the core.
+That includes a frame's last cell while it waits in the input after FRAME_ACTIVE has fallen.
 CORE_IN_RESET follows the core reset through a two-flop synchronizer.
 A start-of-frame beat starts a frame only if CTRL.ENABLE is set when the beat is decided, and the penalties, COST_CONFIG and MATCH_CONFIG are sampled in that cycle and hold for the whole frame.
 For each of these registers, a write whose B response came before the beat was accepted applies to that beat, and one whose AW and W were accepted after it applies only from the next start-of-frame beat on.
@@ -368,11 +370,12 @@ Software reaches it through a request that ``clk_ctrl`` logic sends to the core,
 
    * - Core state when the request is decided
      - Outcome
-   * - ENABLE clear, no frame in progress, the prefix pipeline empty, core not in reset
+   * - ENABLE clear, no frame in progress, no cell waiting in the input or in the prefix pipeline, core not in reset
      - performed: a write stores the bytes given by ``wstrb``, a read returns the word; OKAY, unless a core reset cuts the access first (see Resets seen from the ports)
    * - otherwise
      - not performed: SLVERR, read data 0
 
+A frame's last cell can wait in the input for its turn after the frame has ended at the ports, so an access is refused until that cell has read its profile word, and the frame's records always use the profile that it started with.
 ENABLE set and a frame start are decided in the same core cycle from the same sampled ENABLE, so a start-of-frame beat and a profile access can never both succeed in one cycle.
 A start-of-frame beat offered while a profile access is in progress is taken only if ENABLE is set, and then the access is refused.
 While the core is in reset every profile access is refused.
@@ -387,7 +390,7 @@ Resets seen from the ports
      - Core domain
      - Control domain
    * - ``rst_core_n`` alone
-     - ``s_axis_tready`` and ``m_axis_tvalid`` low while the internal reset is seen; records in flight and queued are lost; no trailer for the cut frame; the frame number, counters and groups restart from 0; beats are then discarded and counted up to the next start-of-frame beat
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low while the internal reset is seen; ``irq`` keeps following IRQ_STATUS and IRQ_ENABLE; records in flight and queued are lost; no trailer for the cut frame; the frame number, counters and groups restart from 0; beats are then discarded and counted up to the next start-of-frame beat
      - registers keep their values; a profile access in progress or started during the reset gets SLVERR, even one that the core had already performed, so after such a write the profile word holds either its old or its new value; CORE_IN_RESET is set
    * - ``rst_ctrl_n`` alone
      - the frame in progress finishes with the configuration that it sampled, and then no new frame starts, because ENABLE is clear

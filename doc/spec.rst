@@ -310,6 +310,8 @@ Every interface below is a valid and ready handshake unless it says otherwise, w
 
 A bank is busy from the token that names it until ``stx_backtrack`` pulses ``bank_free`` with its index, and the DP writes no row into a busy bank.
 A frame aborted in mid-column sends only the abort token, and the partly written bank stays free.
+The queue towards backtrack holds two tokens, which is enough only because at most two columns can hold a bank and an abort token holds none.
+``stx_axis_in`` therefore sends an abort token only into an empty queue, and holds the next frame's first cell until the DP is empty, the queue is empty and no abort token is on its way into it (an abort token enters the queue in the cycle after it is sent).
 The column banks' port 0 is shared: the DP writes its bank while backtrack reads the other.
 
 ``stx_backtrack`` to ``stx_merge``: stixels (class, bottom, top, depth, flow) and markers, in order: the stixels of a column top first, then a column-end marker with the column token's fields, or an abort marker.
@@ -370,6 +372,8 @@ Core events for IRQ_STATUS are therefore stretched to two cycles.
 
 A reset pin goes only to its two-flop synchronizer, and the synchronizer has no asynchronous clear.
 Every register of the domain is reset synchronously from its output, so no register changes between clock edges when a reset pin falls, and registers that feed the other domain or an SRAM pin cannot go metastable.
+The ``irq`` register in ``stx_axis_out`` is on ``clk_core`` but carries the control domain's level, so it has no reset of its own and follows that level through a core reset.
+It is known one ``clk_core`` cycle after the control domain's internal reset has cleared that level.
 Each domain's reset state reaches the other domain through ``stx_sync2``.
 The core holds an incoming profile request unanswered while the control domain is in reset, and the control domain answers SLVERR itself while the core is in reset.
 The minimum reset lengths in the interface description cover these two-flop paths.
