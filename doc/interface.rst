@@ -30,7 +30,7 @@ Clocks and resets
 The chip must deliver the two clocks to the pins with their aligned rising edges no more than 150 ps apart, in either direction.
 The block's timing of every path between the two clocks carries that 150 ps on top of the specification's uncertainty, at setup and at hold.
 
-Each reset enters a two-flop synchronizer in its own domain, and every register of that domain is then reset synchronously from the synchronizer's output.
+Each reset enters a two-flop synchronizer in its own domain, and every register of that domain is then reset synchronously from the synchronizer's output. The one exception is the ``irq`` output register, which is clocked by ``clk_core`` but takes the control domain's level, so it has no reset and is known from the first ``clk_core`` edge after the control reset.
 Both clocks must run while a reset is asserted.
 
 .. list-table::

@@ -523,4 +523,5 @@ RTL freeze
 ----------
 
 The RTL in ``rtl/`` is frozen at commit 2e27f0d, which sets three lanes. The four-lane RTL before it was frozen at 6b92256.
+Since the freeze it has changed once, at commit 9f71232, which repairs three faults at the ports that the bench's ``held_abort``, ``profile_late`` and ``irq_core_reset`` tests fail on.
 A later change to it needs a reason from a sign-off report, a review or a failing test, given in its commit message.
