@@ -145,24 +145,24 @@ The plan for release 1.1 (a hand-off that the chip top can read, and spare cells
      - The stock abstract puts one rectangle over the whole block on each of li1 to met5, so the keep-out is blocked on li1 to met3, and with met4 and met5 kept whole every monitor pin is enclosed. A top-level overlap check of bounding boxes also names any instance inside stx's outline.
      - serious
      - Over the keep-out no obstruction on li1 to met3, and met4 and met5 only where the block has shapes, with a met4 band held free by a routing blockage. met5 is obstructed only at its straps. OVERLAP rectangles leave the hole placeable. The integration notes say how the monitor is placed and connected.
-     - the LEF check of the written abstract, which fails on the stock one; passed on both databases of the release 1.1 run (seventeenth run)
+     - the LEF check of the written abstract, which fails on the stock one; passed on both databases of the release 1.1 and 1.2 runs (seventeenth and nineteenth runs)
    * - P2 Spare flops with tied inputs stopped the flow
      - A tied clock fails the place stage's unclocked-pin check, a flop off the tree fails the scan stage's flop count, SCE tied breaks the chain in the scan shift simulation, and a plain flop fails the final floorplan check.
      - serious
      - Spare flops are scan flops on their unit's clock, sinks of the tree, stitched into the chains, with D tied.
-     - scan shift simulation and final floorplan check on the release 1.1 database with the spare flops in the chains; both passed in the seventeenth run (102 spare flops stitched)
+     - scan shift simulation and final floorplan check on the release 1.1 database with the spare flops in the chains; both passed in the seventeenth and nineteenth runs (102 spare flops stitched)
    * - P3 dont_touch on spare gates broke tie repair and supply connection
      - The scan stage's tie-fanout repair disconnects each load of a tie cell and stops on a dont_touch load (ODB-0370), and global_connect skips dont_touch cells.
      - serious
      - One tie cell for each cluster, global_connect first, then dont_touch on the gates and the cluster's tie cell.
-     - the scan stage runs, and sign-off grid and LVS pass with every spare's supply pins connected; all passed in the seventeenth run
+     - the scan stage runs, and sign-off grid and LVS pass with every spare's supply pins connected; all passed in the seventeenth and nineteenth runs
    * - P4 The sign-off compared views that the run had not built yet
      - make signoff ran the sign-off command before the views, so a rebuilt check of committed abstracts found no built file in a clean run, and eco_signoff depended only on the ECO.
      - serious
      - make signoff and eco_signoff depend on the views of their database.
-     - whole make signoff from a clean checkout, rebuilt check on both configurations; passed in the seventeenth run (3 of 3 items on each)
+     - whole make signoff from a clean checkout, rebuilt check on both configurations; passed in the seventeenth and nineteenth runs (3 of 3 items on each)
    * - P5 A metal-only fix had no way to meet the antenna rule
      - The flow fixes antennas only with new diodes (3,844 at global route in the thirteenth run, and 28 of the 53 cells that its ECO added), and a new cell breaks the base-layer freeze of a metal-only change.
      - serious
      - Every spare cluster carries a few unconnected diode_2 cells, which a metal-only fix connects.
-     - the release 1.2 ECO meets antenna with base layers frozen (not run yet)
+     - a metal-only ECO that meets antenna with base layers frozen (not run: release 1.2 repairs its RTL by a new layout)

@@ -36,3 +36,7 @@ release_sixteenth,"0161eb2 (clean clone, empty build) through detailed routing; 
 eco_ninth,ECO on release_sixteenth's final database (40319b9; same make signoff),SIGNOFF PASS stx_eco (30 checks),0.173 (sign-off),0.000 (sign-off),0.029 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),719554 (sign-off cell area),n/a,88569 + 14 added (sign-off eco_changed_pct 0.140 %); 0 of 867 spares changed
 release_seventeenth,"58ebccc (clean clone, empty build, whole make signoff; release 1.1)",SIGNOFF PASS stx (30 checks) and stx_eco (31 checks); --release PASS on both (31 and 32); own checks pass,0.177 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.094 (ss),at most 2 congested gcells (global route reports),2 router markers on one same-net notch filled at finish; sign-off routing passes,718995 (sign-off cell area),45.09 routed (floorplan check),88569 (standard cells without taps and fill)
 eco_tenth,ECO on release_seventeenth's final database (58ebccc; same make signoff),SIGNOFF PASS stx_eco (31 checks); --release PASS (32),0.173 (sign-off),0.000 (sign-off),0.029 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),719554 (sign-off cell area),n/a,88569 + 14 added (sign-off eco_changed_pct 0.140 %); 0 of 867 spares changed
+release_eighteenth,"working commit with 9f71232's rtl and flow (clean clone, empty build; views for 7b42893)",SIGNOFF FAIL stx (29 passed) and stx_eco (30 passed) on rebuilt alone (release 1.1's views); four-state check of 1.1 fails on irq,0.673 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.117 (ss),"0 (global route, no GRT-0232)",2 router markers on one same-net notch filled at finish; sign-off routing passes,717317 (sign-off cell area),45.07 routed (floorplan check),87868 (standard cells without taps and fill)
+eco_eleventh,ECO on release_eighteenth's final database (same make signoff),SIGNOFF FAIL stx_eco on rebuilt alone; own locked limits pass,0.673 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),717842 (sign-off cell area),n/a,87868 + 12 added (sign-off eco_changed_pct 0.154 %); 0 of 867 spares changed
+release_nineteenth,"7b42893 (clean clone, empty build, whole make signoff; release 1.2)",SIGNOFF PASS stx (30 checks) and stx_eco (31 checks); --release PASS on both (31 and 32); own checks pass,0.673 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.117 (ss),"0 (global route, no GRT-0232)",2 router markers on one same-net notch filled at finish; sign-off routing passes,717317 (sign-off cell area),45.07 routed (floorplan check),87868 (standard cells without taps and fill)
+eco_twelfth,ECO on release_nineteenth's final database (7b42893; same make signoff),"SIGNOFF PASS stx_eco (31 checks, own locked limits); --release PASS (32)",0.673 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),717842 (sign-off cell area),n/a,87868 + 12 added (sign-off eco_changed_pct 0.154 %); 0 of 867 spares changed

@@ -1,30 +1,30 @@
 name,figure,value
 stx,bench_column_cycles,2048
-stx,cell_area_um2,718995
+stx,cell_area_um2,717317
 stx,core_area_um2,6.72655e+06
 stx,die_area_um2,6.96331e+06
 stx,excepted_endpoints,4
 stx,exceptions,6
-stx,hold_slack_ns,0.051561
+stx,hold_slack_ns,0.05167
 stx,max_delays_ns,12.66
 stx,period_ns,12.66
-stx,power_mw,139.872
-stx,setup_slack_ns,0.176712
-stx,synth_cells,79195
+stx,power_mw,139.416
+stx,setup_slack_ns,0.672953
+stx,synth_cells,79077
 stx,timed_endpoints,45304
-stx,wire_length_um,3.60736e+06
+stx,wire_length_um,3.60501e+06
 stx_eco,bench_column_cycles,2048
-stx_eco,cell_area_um2,719554
+stx_eco,cell_area_um2,717842
 stx_eco,core_area_um2,6.72655e+06
 stx_eco,die_area_um2,6.96331e+06
-stx_eco,eco_changed_pct,0.139964
+stx_eco,eco_changed_pct,0.153613
 stx_eco,excepted_endpoints,4
 stx_eco,exceptions,6
-stx_eco,hold_slack_ns,0.028503
+stx_eco,hold_slack_ns,0.030304
 stx_eco,max_delays_ns,12.66
 stx_eco,period_ns,12.66
-stx_eco,power_mw,139.892
-stx_eco,setup_slack_ns,0.173001
-stx_eco,synth_cells,79195
+stx_eco,power_mw,139.437
+stx_eco,setup_slack_ns,0.673371
+stx_eco,synth_cells,79077
 stx_eco,timed_endpoints,45304
-stx_eco,wire_length_um,3.60713e+06
+stx_eco,wire_length_um,3.60538e+06

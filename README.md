@@ -5,58 +5,67 @@ It takes 256-cell disparity columns on a 32-bit AXI4-Stream, splits each column 
 Software sets it up over AXI4-Lite.
 It is one flat level on sky130hd with nine SRAM macros, on `clk_core` (79 MHz) and `clk_ctrl` (39.5 MHz, divided from `clk_core`).
 
-![Routed layout of the seventeenth make signoff run (58ebccc): DP west of the monitor keep-out (green), SRAM rows on the north and south edges, spare-cell clusters ringed](runs/release_seventeenth.png)
+![Routed layout of the nineteenth make signoff run (7b42893): DP west of the monitor keep-out (green), SRAM rows on the north and south edges, spare-cell clusters ringed](runs/release_nineteenth.png)
 
-**Release 1.1 is commit 58ebccc: one whole `make signoff` of it from a clean checkout with an empty build folder (the seventeenth run, runs/release_seventeenth.rst) gives SIGNOFF PASS stx (30 checks) for the engineering samples and SIGNOFF PASS stx_eco (31 checks) for the production stepping, the committed views equal the ones rebuilt, the project's own checks pass, and `signoff run --release` on that build gives SIGNOFF PASS on both (stx 31 passed, stx_eco 32 passed).**
-Release 1.0 was commit 0a07cea (the thirteenth run, runs/release_thirteenth.rst). RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze), and the RTL is the same in both releases.
+**Release 1.2 is commit 7b42893: one whole `make signoff` of it from a clean checkout with an empty build folder (the nineteenth run, runs/release_nineteenth.rst) gives SIGNOFF PASS stx (30 checks) for the engineering samples and SIGNOFF PASS stx_eco (31 checks) for the production stepping, against the production stepping's own locked limits, the committed views equal the ones rebuilt, the project's own checks pass, and `signoff run --release` on that build gives SIGNOFF PASS on both (stx 31 passed, stx_eco 32 passed).**
+Release 1.1 was commit 58ebccc (the seventeenth run, runs/release_seventeenth.rst) and release 1.0 commit 0a07cea (the thirteenth run). RTL freeze is declared at commit 2e27f0d, which sets three DP lanes (specification, RTL freeze); 1.0 and 1.1 have that RTL, and 1.2 has the one change since, 9f71232.
 
-What release 1.1 changes against 1.0:
+What release 1.2 changes against 1.1:
+- Three faults at the ports are repaired in the RTL (9f71232), each with a bench test that fails on 1.1's RTL and passes on 1.2's (doc/verification.rst). A frame's first cell no longer passes in the cycle in which an aborted frame's token is on its way into backtrack's token queue, which had lost the next frame's first column when the output was held (`held_abort`). A profile access is refused while a frame's last cell waits in the input for its DP slot, and STATUS.CORE_BUSY covers that cell, so a write just after a frame's last beat no longer changes that frame's last column (`profile_late`). The `irq` register has no core reset, so `rst_core_n` alone no longer drops `irq` (`irq_core_reset`).
+- The layout is a new run of the same flow on the repaired RTL, not a metal-only change, so no ECO script or patch of 1.1 is left over. The production stepping is the same scripted ECO on the new base.
+- The production stepping's sign-off includes its own locked limits (`signoff/stx_eco.limits.toml`: 60 ps hold uncertainty on every clock in both modes, 1.0 ns maximum transition and the 3 % change goal) instead of the base's.
+- The specification and the interface description correct four statements (the spread of an object's mean, the rounding of a segment's mean, the input's beat spacing, the `irq` level) and settle thirteen points that a reader had to guess, with figures measured on 1.2's RTL.
+
+Release 1.1 against 1.0 (unchanged in 1.2):
 - The LEF abstract leaves the monitor keep-out open (li1 to met3 free over it, met4 only at the block's own shapes, met5 only at the straps, OVERLAP rectangles round the hole), checked by `flow/check_lef.py`, which fails on 1.0's stock abstract with 14 faults. A met4 band over the middle of the keep-out is obstructed between the straps, so the monitor's via stacks reach met4 and met5 there.
 - Every delivered SDC is written by `write_sdc` in a session of its mode and read back against the views alone. doc/integration.rst takes its outline, pin, track, strap and insertion-delay figures from `flow/integration_figures.py` and says how the chip top places and connects the monitor.
 - The LEF and Liberty abstracts of both databases are committed under `views/`, and both sign-off configurations compare them with the ones just built.
-- The pins come from `flow/pins.csv`, written once by `flow/write_pins.tcl` from 1.0's routed database, so they are 1.0's. Every port's first cell is placed at its pin (the port buffers, the clock roots, the scan and test buffers), and `make check_ports` fails if one lies more than 50 um away (155 ports did in 1.0, irq's at 2,291 um; at most 43.3 um in 1.1).
+- The pins come from `flow/pins.csv`, written once by `flow/write_pins.tcl` from 1.0's routed database, so they are 1.0's. Every port's first cell is placed at its pin (the port buffers, the clock roots, the scan and test buffers), and `make check_ports` fails if one lies more than 50 um away (155 ports did in 1.0, irq's at 2,291 um).
 - 51 clusters of spare cells (1 % of the cell area: gates with inputs tied and outputs open, two scan flops on the tree and in the chains, three unconnected diodes and a tie cell each) are put in after global placement (doc/spec.rst, Spare cells).
 - Hold is repaired once more on the extracted wires after detailed routing (`flow/route_hold.tcl`), because every full route at global routing moves the estimates that the earlier repairs used: the fifteenth run failed sign-off hold by 0.106 ns at ss on one scan hop (runs/release_fifteenth.rst, runs/release_sixteenth.rst).
-- Global placement takes about 4 to 5 minutes instead of 56 (runs/place_runtime.rst): the timing-driven passes had re-estimated the 22,125-pin scan enable after every flop change and counted the supply nets' 215,892 pins before each rebuffering.
-- The reset exceptions end at the synchronizers' first stages; from the pins alone they also covered the test bypass and every antenna diode on the reset nets, which is why the excepted endpoints moved from 12 to 20 to 54 between runs (4 in 1.1).
+- Global placement takes about 4 to 6 minutes instead of 56 (runs/place_runtime.rst): the timing-driven passes had re-estimated the 22,125-pin scan enable after every flop change and counted the supply nets' 215,892 pins before each rebuffering.
+- The reset exceptions end at the synchronizers' first stages; from the pins alone they also covered the test bypass and every antenna diode on the reset nets, which is why the excepted endpoints moved from 12 to 20 to 54 between runs (4 since 1.1).
 - `make signoff` builds the views first, runs the base's sign-off and own checks beside the production stepping's ECO, checks and sign-off, runs the scan shift simulation, LEF check and pin check on the ECO's database as well, and `make -n signoff` only prints.
 
 Open and known weaknesses:
-- Setup margin at ss is +0.177 ns against 1.0's +0.340 ns, on the DP adder from `dp_best.cost_index[11]_reg` through a chain of repair buffers, with 0.53 ns of clock skew against it (launch clock 4.486 ns, capture 3.957 ns at ss). The clock tree's spread at ss is wider than 1.0's (3.874 to 4.942 ns over the clk_core pins against 3.727 to 4.551 ns), and the port registers of clk_core lie within 0.426 ns of the mean at ss (limit 0.5 ns, 0.269 ns in 1.0). Neither was traced to a cause.
-- Global routing hands over to a full route wherever an incremental route (inside the antenna repair or a legalization) stops on overflow (GRT-0232); the sixteenth and seventeenth runs needed both hand-overs and ended with at most two congested gcells at dp_best bank 0's read data, which detailed routing cleared.
+- The clock tree's spread at ss is wider than 1.0's: 3.999 to 5.137 ns over the clk_core pins (3.874 to 4.942 ns in 1.1, 3.727 to 4.551 ns in 1.0). The port registers of clk_core lie within 0.344 ns of the mean at ss (limit 0.5 ns; 0.426 ns in 1.1, 0.269 ns in 1.0). The spread was not traced to a cause. Setup margin at ss is +0.673 ns, on the output port's path from `m_axis_tready` (+0.177 ns on the DP adder in 1.1).
+- Global routing hands over to a full route wherever an incremental route (inside the antenna repair or a legalization) stops on overflow (GRT-0232). The sixteenth and seventeenth runs needed both hand-overs; the eighteenth and nineteenth needed none and ended without overflow.
+- The reference model aborts a frame on a start-of-frame beat that also carries `tlast`, while the RTL and the interface description start the frame and ignore `tlast`. No case has such a beat, so the bench does not see the difference; the model is not changed yet.
+- backtrack's token queue has two entries and no guard against a third push. The repair of `held_abort` closes the one path found, and the others were traced by reading the RTL (9f71232's commit message), not proved.
+- The bench's `profile_late` test plays one write, 3 cycles after a frame's last beat, and one after the frame has drained. The sweep over 0 to 12 cycles (`+offsets=0:12`, 53 s) runs by hand and passes on 1.2's RTL (doc/verification.rst).
 - The sign-off rtl check rests 321 of 33,750 compare points (backtrack.depth_product_high and others, the multiplier products) on 20,000 random cycles rather than a proof, and its drc check does not check metal density (both as noted by the sign-off). Metal fill and density are left to the chip top (doc/integration.rst).
 - Four control mutants survive sign-off's mutant run (16 of 20 caught, bar 70 %); `make mutant_proofs` proves with k-induction that none of them can change what its module's ports see (doc/verification.rst), so no test can catch them.
-- Power (139.9 mW) and IR drop rest on the SRAMs' typical-only Liberty and are estimates, as are the paths that touch the macros.
+- Power (139.4 mW) and IR drop rest on the SRAMs' typical-only Liberty and are estimates, as are the paths that touch the macros.
 - The placer reports the block's placement blockages (keep-out, macro channels and edge strips) as 0.47 mm2 of fixed area for the west region (GPL-0017), although none lies inside it. The region has rows over its whole area, so the figure is left as it is.
 - The kit's technology LEF has no OVERLAP layer, so a tool reads the abstract's OVERLAP rectangles only where the chip top declares one; OpenROAD warns (ODB-0176) and reads the rest.
 
 ## Targets and results
 
-Figures are from the seventeenth run, `make signoff` of 58ebccc from a clean checkout (runs/release_seventeenth.rst, with release 1.0's figures beside them). "Sign-off" figures are the `signoff` command's own.
-The base database is for engineering samples; the production stepping's database is the ECO on it.
+Figures are from the nineteenth run, `make signoff` of 7b42893 from a clean checkout (runs/release_nineteenth.rst, with release 1.1's figures beside them). "Sign-off" figures are the `signoff` command's own.
+The base database is for engineering samples; the production stepping's database is the ECO on it, signed off against its own locked limits.
 
 | Target | Specification | Base database (stx) | Production stepping (stx_eco, ECO on the base) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **PASS**, 30 checks; --release PASS | **PASS**, 31 checks; frozen 8 of 8; goals pass; --release PASS |
-| clk_core period, slow corner | 12.66 ns | worst setup slack +0.177 ns (dp_best.cost_index[11] to dp_best.add_total[82]) | +0.173 ns |
-| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.094 ns (ss), +0.064 ns (tt), +0.052 ns (ff), both modes | +0.066 ns (ss), +0.036 ns (tt), +0.029 ns (ff), both modes, with 60 ps |
-| Maximum transition | 1.5 ns base, 1.0 ns stepping | passes at 1.5 ns; worst 0.749 ns at ss (merge.list[1].sram.macro/addr0[5]) | passes at 1.0 ns; worst 0.749 ns at ss, 0 pins over |
-| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 123.6 ps at tt; mean latency 4.300 ns (clk_core) and 4.151 ns (clk_ctrl) at ss; port registers within 0.426 ns | frozen (sign-off frozen 8 of 8) |
+| Sign-off verdict | SIGNOFF PASS | **PASS**, 30 checks; --release PASS | **PASS**, 31 checks; frozen 8 of 8; goals 4 of 4 (eco_changed_pct among them); --release PASS |
+| clk_core period, slow corner | 12.66 ns | worst setup slack +0.673 ns (m_axis_tready to axis_out.stixel_storage[2][52]) | +0.673 ns |
+| Hold | met at ss, tt, ff (40 ps base, 60 ps stepping) | +0.117 ns (ss), +0.080 ns (tt), +0.052 ns (ff), both modes | +0.090 ns (ss), +0.056 ns (tt), +0.030 ns (ff), both modes, with 60 ps |
+| Maximum transition | 1.5 ns base, 1.0 ns stepping | passes at 1.5 ns; worst 0.703 ns at ss (dp_best.bank[0].memory.macro/addr0[3]) | passes at 1.0 ns; worst 0.703 ns at ss, 0 pins over |
+| Clock trees | tree built; clock pin slew at tt at most 150 ps; port registers within 0.5 ns of the mean | clock pin slew 104.7 ps at tt; mean latency 4.343 ns (clk_core) and 4.334 ns (clk_ctrl) at ss; port registers within 0.344 ns | frozen (sign-off frozen 8 of 8); port registers within 0.341 ns |
 | Cycles per column, three lanes | at most 2,112 | 2,048 (sign-off bench) | same RTL |
-| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,731.84 x 1,865.92 um, 6.963 mm2 (goal passes); 45.09 % routed (floorplan check passes) | frozen |
+| Outline | 45 % in a 2:1 rectangle, die 6.75 to 6.97 mm2 | die 3,731.84 x 1,865.92 um, 6.963 mm2 (goal passes); 45.07 % routed (floorplan check passes) | frozen |
 | Monitor keep-out | about 4 % of the outline, a third in from the west, no cells or met1-met3 | 527.6 x 527.7 um, 4.00 %, no cells, no met1-met3 shapes (floorplan check on the final database); open in the LEF abstract on li1 to met3 (LEF check) | frozen; LEF check passes |
-| Cells | about 37,000 (estimate) | 79,195 after synthesis (11,048 flops); 88,569 standard cells after routing (no taps or fill), 867 of them spare cells (6,317 um2, 1.01 %) | 88,569 + 14 added, 86 resized, 24 moved (sign-off) |
+| Cells | about 37,000 (estimate) | 79,077 after synthesis (11,048 flops); 87,868 standard cells after routing (no taps or fill), 867 of them spare cells (6,317 um2, 1.00 %) | 87,868 + 12 added, 86 resized, 37 moved (sign-off) |
 | Scan | eight chains, none changing clock | 7 x 1,556-1,557 flops on clk_core, 252 on clk_ctrl, 102 spare flops among them; all eight flushed on the final netlist | chains unchanged; all eight flushed on the ECO netlist |
 | Port cells | (integration) | every connected port's first cell within 43.3 um of its pin (check at 50 um) | same |
-| DRC, LVS, antennas | SIGNOFF PASS | clean (236 KLayout rules; 624,222 instances and 84,960 nets compared; 0 router violations) | clean (236 KLayout rules; LVS clean; 0 router violations) |
+| DRC, LVS, antennas | SIGNOFF PASS | clean (236 KLayout rules; 623,545 instances and 84,905 nets compared; 0 router violations) | clean (236 KLayout rules; 623,533 instances and 84,917 nets compared; 0 router violations) |
 | RTL against netlist | proved | sign-off rtl and equiv pass | sign-off rtl and equiv pass |
-| Line and branch coverage | 90 % | 98.2 % lines, 96.6 % branches | same RTL |
+| Line and branch coverage | 90 % | 98.4 % lines, 96.9 % branches | same RTL |
 | Mutants | 85 % of 30, 70 % of 20 control | 100 % (30 of 30), 80 % (16 of 20; the four survivors proved equivalent by `make mutant_proofs`) | same RTL |
-| Power | | 139.9 mW (sign-off estimate; SRAMs from their Liberty) | 139.9 mW |
+| Power | | 139.4 mW (sign-off estimate; SRAMs from their Liberty) | 139.4 mW |
 | Static IR drop | 3 % per rail | 0.034 % | 0.034 % |
-| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 2 instances; hold buffers 0.77 % of cell area | 0.140 % (sign-off eco_changed_pct; the flow counts 111 instances, 0.13 %); hold buffers 0.77 % of cell area; no spare cell changed |
+| Production ECO | at most 3 % of instances, hold buffers under 8 % of cell area | estimate after finish: 0 instances; hold buffers 0.80 % of cell area | 0.154 % (sign-off eco_changed_pct; the flow counts 101 instances, 0.11 %); hold buffers 0.80 % of cell area; no spare cell changed |
 
-`runs/signoff.csv` is the seventeenth run's --record for stx and stx_eco, the ECO's change table is runs/eco_changes_tenth.csv, and runs/runs.csv lists every run.
+`runs/signoff.csv` is the nineteenth run's --record for stx and stx_eco, the ECO's change table is runs/eco_changes_twelfth.csv, and runs/runs.csv lists every run.
 
 ## Layout of the repository
 
@@ -85,7 +94,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It regenerates the cases and compares them with the committed ones, runs the four-state reset check in Icarus, runs `signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants`, runs the flow through global placement, legalizes a copy of it (`flow/legalize.tcl`) for the floorplan check and `signoff run signoff/stx.toml --early`, and stitches the scan chains into that copy and flushes every chain in simulation.
-CI passed on release 1.0's commit 0a07cea in 4,489 s, most of it global placement (3,336 s). With the faster global placement, `make ci` of 58ebccc in a clean clone with an empty HOME, on five cores beside the seventeenth run, passed in 1,213 s, and of 8676aa6 (records and README on top of it) on the whole machine in 1,093 s, against the 20-minute aim.
+CI passed on release 1.0's commit 0a07cea in 4,489 s, most of it global placement (3,336 s). With the faster global placement, `make ci` of 8676aa6 (release 1.1 with its records) in a clean clone with an empty HOME passed on the whole machine in 1,093 s, against the 20-minute aim, and `make ci` of 7b42893 (release 1.2), with its three longer bench tests, in 1,721 s beside the nineteenth run.
 
 Stages can be run one at a time: `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make place`, `make check_floorplan`, `make early`, `make scan`, `make cts`, `make route_global`, `make route`, `make route_hold`, `make finish`, `make scan_sim`, `make xcheck`, `make check_final`, `make picture`, `make eco`.
 `make mutant_proofs` proves with SymbiYosys and Yices that the four surviving control mutants are equivalent at their modules' ports (a negative control for each module must fail), writes its results to `build/formal/`, and runs on its own, outside `make ci` and `make signoff`.
