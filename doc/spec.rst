@@ -276,8 +276,9 @@ Backtrack, merge and the object accumulator of column ``n`` run during the DP of
 They need no further input, so a complete column's records leave even when no more beats come.
 With the second workload frame played one column at a time and the output free, a column's first record leaves 49 cycles after its last beat and its last record, the object records of the groups that it closes included, 82 to 206 cycles after it.
 If they fall behind, the DP waits for a free column bank and the stall reaches the input.
-Merge and the accumulator take about 42 cycles for each one-row object stixel that matches one stixel of the previous column, its step in the close sweep of the next column included, and unions and longer finds add to that.
-At three lanes a column therefore keeps its 2,048 cycles with up to 51 such stixels and sky above them (27 at six lanes, in 1,024 cycles), and a column of 256 of them takes 10,622 cycles.
+In a column of one-row object stixels with sky above them, each stixel matching one stixel of the previous column, merge and the accumulator take about 39 cycles for each stixel, its step in the close sweep of the next column included, on top of about 635 cycles a column; unions and longer finds add to that.
+Every column of a frame therefore keeps its 2,048 cycles at three lanes with up to 36 such stixels (9 at six lanes, in 1,024 cycles), and a column of 256 of them takes 10,622 cycles.
+The free column banks take up the excess for the first few columns: with 39 such stixels the first eight columns keep their time at three lanes, and with 10 the first twelve at six lanes.
 
 At every frame end merge looks up all 256 slots, two cycles a slot, before the trailer.
 Frame ends that follow each other faster than that hold back the input: 4,100 one-beat frames, each aborted by the next start-of-frame beat, take 2,109,479 cycles from the first start-of-frame beat to the last, 515 cycles a frame.
