@@ -131,7 +131,7 @@ The met5 straps are the block's ``vccd1`` and ``vssd1`` pins, so the chip top co
 The met4 straps are the same nets but appear in the abstract as obstructions only.
 
 The tracks left free over the hole and the straps that cross it are counted from the routed database.
-These figures, like the others on this page, are taken from the routed database of release 1.2 (the generated file's first line names the run).
+These figures, like the others on this page, are taken from the routed database of release 1.3 (the generated file's first line names the run).
 
 .. include:: integration_figures.rst
    :start-after: .. figures: keep-out

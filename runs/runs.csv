@@ -41,4 +41,5 @@ eco_eleventh,ECO on release_eighteenth's final database (same make signoff),SIGN
 release_nineteenth,"7b42893 (clean clone, empty build, whole make signoff; release 1.2)",SIGNOFF PASS stx (30 checks) and stx_eco (31 checks); --release PASS on both (31 and 32); own checks pass,0.673 (sign-off),0.000 (sign-off),0.052 (sign-off; ff); 0.117 (ss),"0 (global route, no GRT-0232)",2 router markers on one same-net notch filled at finish; sign-off routing passes,717317 (sign-off cell area),45.07 routed (floorplan check),87868 (standard cells without taps and fill)
 eco_twelfth,ECO on release_nineteenth's final database (7b42893; same make signoff),"SIGNOFF PASS stx_eco (31 checks, own locked limits); --release PASS (32)",0.673 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),717842 (sign-off cell area),n/a,87868 + 12 added (sign-off eco_changed_pct 0.154 %); 0 of 867 spares changed
 rebuild_86690a1,"86690a1 (release 1.2's RTL and flow) rebuilt from an empty build folder to finish; ECO stopped unfinished",finish; GDS antenna check fails (66 nets over the limit),not measured,not measured,not measured,"0 (global route, no GRT-0232)",not measured,not measured,not measured,3773 antenna diodes (spare clusters not counted)
-release_twentieth,"4e6f6c1 flow (diode without gate area) from route_global on, stages to cts from rebuild_86690a1; views committed with the run's record",SIGNOFF PASS stx (30 checks); stx_eco sign-off stopped unfinished; GDS antenna check 0 nets on both databases,0.591 (sign-off),0.000 (sign-off),0.050 (sign-off; ff); 0.170 (ss),"0 (global route, no GRT-0232)",0 (sign-off routing),725254 (eco_changes cell area),45.18 routed (floorplan check),90603 (standard cells without taps and fill); 6491 antenna diodes
+release_twentieth,5157ba6 (release 1.3): make signoff in a fresh clone with this run's build folder (flow 4e6f6c1 from route_global on; stages to cts from rebuild_86690a1; nothing rebuilt),SIGNOFF PASS stx (30 checks) and stx_eco (31 checks); --release PASS on both (31 and 32); own checks pass; GDS antenna check 0 nets on both databases,0.591 (sign-off),0.000 (sign-off),0.050 (sign-off; ff); 0.170 (ss),"0 (global route, no GRT-0232)",0 (sign-off routing),724729 (sign-off cell area),45.18 routed (floorplan check),90603 (standard cells without taps and fill); 6491 antenna diodes
+eco_twentieth,ECO on release_twentieth's final database (5157ba6; same make signoff),"SIGNOFF PASS stx_eco (31 checks, own locked limits); --release PASS (32)",0.590 (sign-off),0.000 (sign-off),0.030 (sign-off; ff; 60 ps),n/a,0 (sign-off routing),725254 (sign-off cell area),n/a,90603 + 9 added (sign-off eco_changed_pct 0.132 %); 0 of 867 spares changed
